@@ -1,0 +1,29 @@
+# Hureaulite-DRE iteration tile: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned size: twice the tile estimate of 24,000 cells
+cells = 48000
+
+# static drop inside the tile: 1.0% of the 3% budget per rail
+[limits]
+ir_drop_pct = 1.0
+
+# tile routes on M1 to M6
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# core clock, functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
