@@ -1,0 +1,71 @@
+#!/bin/bash
+# Project test suite
+#
+# Runs every check that CI holds the project to and ends with the line
+# "N passed, N failed". Logs go to build/tests/.
+
+set -u
+cd "$(dirname "$0")/.."
+logs=build/tests
+mkdir -p "$logs"
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# run one check and count it
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "test: $name ..."
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "test: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "test: $name FAILED ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# expect a command to fail, for checks that must catch a bad input
+fails() {
+  ! "$@"
+}
+
+floorplan_check() {
+  LEVEL=dre_tile ODB=build/dre_tile/5_global.odb ROUTING_SETTINGS=flow/tile/route_layers.tcl DAMAGE=${1:-} \
+    openroad -exit -no_splash -no_init tests/check_floorplan.tcl
+}
+
+# model
+check model python3 -m pytest -q tests/test_model.py
+
+# locked limits
+check lock signoff lock
+
+# function at both levels, on the RTL
+check signoff_tile signoff run signoff/dre_tile.toml --only lock,design,bench,mutants --out build/tests/signoff_tile -j "$threads"
+check signoff_top signoff run signoff/dre.toml --only lock,design,bench,mutants --out build/tests/signoff_top -j "$threads"
+
+# tile flow through global placement, with its own checks
+check flow_tile make ci-tile THREADS="$threads"
+
+# floorplan and scan targets, and the same check on damaged databases
+check floorplan_tile floorplan_check
+check floorplan_bad_pin fails floorplan_check pin
+check floorplan_bad_fence fails floorplan_check fence
+check floorplan_bad_chain fails floorplan_check chain
+
+# constraints and taps before routing
+check early_tile signoff run signoff/dre_tile.toml --early build/dre_tile/5_global.odb --out build/tests/early_tile -j "$threads"
+check synth_top make top-synth THREADS="$threads"
+check early_top signoff run signoff/dre.toml --early build/dre/1_synth.v --out build/tests/early_top -j "$threads"
+
+if ((failed)); then
+  echo "test: failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
