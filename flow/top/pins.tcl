@@ -1,0 +1,37 @@
+# Top-level pin placement
+
+set die [$block getDieArea]
+set die_right [expr {double([$die xMax]) / $micron}]
+set west_zone [expr {$core_left + $end_zone}]
+
+# list the bits of a bus in index order
+proc bus_bits {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+}
+
+# Put the input stream and the clock on the west edge and the output stream
+# on the east edge, both level with the spine.
+set spine_range "$spine_bottom-$spine_top"
+set_io_pin_constraint -region left:$spine_range -group -order \
+  -pin_names [concat in_valid in_last [bus_bits in_data*] in_ready]
+set_io_pin_constraint -region left:$spine_range -pin_names clk
+set_io_pin_constraint -region right:$spine_range -group -order \
+  -pin_names [concat out_valid out_first out_last [bus_bits out_data*] [bus_bits out_tile*] out_ready]
+
+# put the register port in the north-west corner
+set_io_pin_constraint -region top:1.0-$west_zone \
+  -pin_names [get_ports {cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}]
+
+# Put the core reset and the scan ports on the south edge, in the end
+# zones and the channels between tile columns, away from the tiles.
+set_io_pin_constraint -region bottom:1.0-$die_right \
+  -pin_names [get_ports {rst_n scan_en scan_in* scan_out*}]
+set excluded {}
+for {set column 0} {$column < 4} {incr column} {
+  set column_left [expr {$core_left + $end_zone + $column * ($tile_width + $column_channel)}]
+  set column_right [expr {$column_left + $tile_width}]
+  lappend excluded -exclude bottom:$column_left-$column_right
+  lappend excluded -exclude top:$column_left-$column_right
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.2 -corner_avoidance 1.0 {*}$excluded

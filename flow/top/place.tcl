@@ -1,0 +1,76 @@
+# Top-level placement
+
+source [file dirname [info script]]/setup.tcl
+read_db $build/pdn.odb
+apply_design_settings
+read_sdc $::env(TOP_SDC)
+set reports $build/reports
+
+# place globally, driven by timing
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Give every constant input its own tie cell beside it. Synthesis leaves one
+# per constant, which drives the tiles' unstitched scan inputs across the die.
+repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then setup. The 20 ps of margin is
+# kept for the clock tree, which the ideal clocks here leave out.
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report at SS with the flow's constraints. The clocks are still ideal, so
+# hold is left to the clock tree stage.
+check_setup -verbose > $reports/place_check_setup.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/place_paths.txt
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end -digits 1 > $reports/place_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_design_area
+report_cell_usage -file $reports/place_cells.txt
+
+# Count the placed cells without taps and measure their share of the rows,
+# which leave out the macros and their halos.
+set block [ord::get_db_block]
+set cells 0
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+}
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy]}]
+}
+set summary [list \
+  [format "worst_slack_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+  [format "total_negative_slack_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+  "placed_cells $cells" \
+  [format "row_utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]]
+set file [open $reports/place_summary.txt w]
+puts $file [join $summary \n]
+close $file
+puts "place: [join $summary {, }]"
+
+# save the database and a DEF
+write_db $build/place.odb
+write_def $build/place.def
+
+# Draw the macros and cells without the supply rails, which would cover the
+# standard-cell area at this scale.
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Detailed view} true} \
+  $reports/place.png
