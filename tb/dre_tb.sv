@@ -1,0 +1,1424 @@
+// DRE top-level testbench
+
+`timescale 1ns / 1ps
+
+module dre_tb;
+
+  import dre_pkg::*;
+  import dre_tb_model::*;
+  import dre_tb_board::*;
+
+  localparam logic [15:0] ID_VALUE = 16'hd4e1;
+  localparam logic [15:0] GEOMETRY_VALUE = {8'(BLOCK_HEIGHT), 8'(BLOCK_WIDTH)};
+  localparam logic [15:0] STATUS_IDLE = 16'h00ff;
+
+  // limits of the specification
+  localparam int TILE_CYCLES_LIMIT = 4300;
+  localparam real RATE_LIMIT = 2.5;
+  localparam int RESET_MIN_CLK_CYCLES = 64;
+  localparam int RESET_MIN_CFG_CYCLES = 10;
+  localparam real CFG_PERIOD_NS = 5.0;
+
+  // The reset synchronizer and pipeline must act well inside the minimum reset of 64 cycles,
+  // so the ports are judged from cycle 32 of a reset on.
+  localparam int RESET_SETTLE_CYCLES = 32;
+  localparam int CFG_RESET_SETTLE_CYCLES = 5;
+
+  // A clk-side reset clears a pending acknowledge long before the minimum reset length.
+  localparam real ACK_IN_RESET_NS = 55.0;
+
+  // bench limits
+  localparam int CFG_TIMEOUT_CYCLES = 400;
+  localparam int WATCHDOG_CYCLES = 250000;
+
+  // cases written by the reference model
+  localparam int CASE_COUNT = 17;
+  localparam int CASE_DEFAULTS = 0;
+  localparam int CASE_THRESH0 = 1;
+  localparam int CASE_WEIGHT0 = 3;
+  localparam int CASE_STEP1 = 6;
+  localparam int CASE_STEP2 = 7;
+  localparam int CASE_STEP3 = 8;
+  localparam int CASE_BYPASS_RANDOM = 10;
+  localparam int CASE_CHECKER = 13;
+  localparam int CASE_TIES = 14;
+  localparam int CASE_NOISE = 15;
+
+  string case_names [CASE_COUNT] = '{
+    "defaults", "thresh0", "thresh_max", "weight0", "weight15", "step0", "step1", "step2", "step3",
+    "bypass", "bypass_random", "extremes", "extremes_step3", "checker", "ties", "noise", "flat"};
+  int case_thresholds [CASE_COUNT] = '{32, 0, 4095, 4095, 4095, 40, 40, 40, 40, 4095, 32, 4095, 100, 4095, 64, 4095, 4095};
+  int case_steps [CASE_COUNT] = '{0, 0, 0, 0, 0, 0, 1, 2, 3, 0, 2, 0, 3, 0, 1, 2, 0};
+  int case_bypasses [CASE_COUNT] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0};
+  block_data case_beats [CASE_COUNT];
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_last = 1'b0;
+  logic [IN_BEAT_BITS-1:0] in_data = '0;
+  logic in_ready;
+  logic out_valid;
+  logic out_first;
+  logic out_last;
+  logic [OUT_BEAT_BITS-1:0] out_data;
+  logic [2:0] out_tile;
+  logic out_ready = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [CFG_ADDR_BITS-1:0] cfg_addr = '0;
+  logic [CFG_DATA_BITS-1:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [CFG_DATA_BITS-1:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS_TOP-1:0] scan_in = '0;
+  logic [SCAN_CHAINS_TOP-1:0] scan_out;
+
+  dre dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_last(in_last),
+    .in_data(in_data),
+    .in_ready(in_ready),
+    .out_valid(out_valid),
+    .out_first(out_first),
+    .out_last(out_last),
+    .out_data(out_data),
+    .out_tile(out_tile),
+    .out_ready(out_ready),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.941;
+  realtime clk_high = 0.47;
+  realtime clk_low = 0.471;
+  realtime cfg_phase = 1.0;
+  realtime reset_min_ns = 60.224;
+  bit configured = 1'b0;
+
+  // input driver
+  typedef struct packed {
+    logic [IN_BEAT_BITS-1:0] data;
+    logic last;
+  } in_item_t;
+  in_item_t in_queue [$];
+  int in_gap_percent = 0;
+
+  // output ready driver
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_PATTERN} ready_mode_t;
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_percent = 100;
+  int ready_low_cycles = 1;
+  int ready_high_cycles = 1;
+  int ready_phase = 0;
+
+  // clk-side bookkeeping
+  tb_board board = new();
+  longint cycle = 0;
+  realtime last_clk_edge = 0.0;
+  int rst_low_cycles = 0;
+  bit core_reset_acted = 1'b0;
+  bit core_settled_previous = 1'b0;
+  bit rst_n_previous = 1'b0;
+  realtime rst_fall_time = 0.0;
+  bit stalled_previous = 1'b0;
+  logic [OUT_BEAT_BITS+4:0] held_output = '0;
+  longint in_stall_cycles = 0;
+  longint lost_beats = 0;
+
+  // cfg-side bookkeeping
+  int cfg_rst_low_cycles = 0;
+  bit cfg_judge = 1'b0;
+  bit cfg_settled_previous = 1'b0;
+  bit cfg_ack_previous = 1'b0;
+  bit cfg_req_previous = 1'b0;
+  int acks_this_request = 0;
+  int cfg_transfers = 0;
+
+  // case files
+  in_beat_t file_beats [BEATS_PER_BLOCK];
+  out_beat_t file_result [OUT_BEATS_PER_BLOCK];
+  word_t file_words [BANK_WORDS];
+
+  function automatic void fail(input string message);
+    board.fail(message);
+  endfunction
+
+  function automatic settings_t case_settings(input int index);
+    settings_t settings;
+    settings.threshold = THRESH_BITS'(case_thresholds[index]);
+    settings.step = STEP_SEL_BITS'(case_steps[index]);
+    settings.bypass = case_bypasses[index] != 0;
+    return settings;
+  endfunction
+
+  // clocks
+  initial begin
+    wait (configured);
+    #(0.3);
+    forever begin
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+      #(clk_low);
+    end
+  end
+
+  initial begin
+    wait (configured);
+    #(cfg_phase);
+    forever begin
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD_NS / 2.0);
+      cfg_clk = 1'b0;
+      #(CFG_PERIOD_NS / 2.0);
+    end
+  end
+
+  // watchdog
+  initial begin
+    wait (configured);
+    #(WATCHDOG_CYCLES * period_ns);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // clk-side monitor, scoreboard and drivers
+  always @(posedge clk) begin
+    bit accepted_in;
+    bit core_settled;
+    bit reset_window;
+    cycle++;
+    board.cycle = cycle;
+    last_clk_edge = $realtime;
+
+    // follow the core reset
+    if (!rst_n) begin
+      rst_low_cycles++;
+      if (board.write_pending) begin
+        board.pending_disturbed = 1'b1;
+      end
+    end else begin
+      if (rst_low_cycles > 0) begin
+        board.core_released(in_valid);
+      end
+      rst_low_cycles = 0;
+    end
+    core_settled = rst_low_cycles >= RESET_SETTLE_CYCLES;
+    if (core_settled) begin
+      core_reset_acted = 1'b1;
+    end
+    reset_window = core_settled || core_settled_previous;
+
+    accepted_in = 1'b0;
+    if (core_reset_acted) begin
+      // check the ports in reset
+      if (reset_window && in_ready !== 1'b0) begin
+        fail("in_ready is not 0 while the clk domain is in reset");
+      end
+      if (reset_window && out_valid !== 1'b0) begin
+        fail("out_valid is not 0 while the clk domain is in reset");
+      end
+
+      // check for unknown outputs
+      if (rst_n && !reset_window) begin
+        if ($isunknown(in_ready) || $isunknown(out_valid)) begin
+          fail("in_ready or out_valid is unknown");
+        end else if (out_valid && $isunknown({out_first, out_last, out_tile, out_data})) begin
+          fail("out_* is unknown while out_valid is 1");
+        end
+      end
+
+      // check the output hold under back-pressure
+      if (stalled_previous && rst_n && rst_n_previous) begin
+        if (out_valid !== 1'b1) begin
+          fail("out_valid dropped while out_ready was 0");
+        end else if ({out_first, out_last, out_tile, out_data} !== held_output) begin
+          fail("out_* changed while out_valid was 1 and out_ready 0");
+        end
+      end
+
+      // take accepted beats
+      if (out_valid === 1'b1 && out_ready && rst_n && !reset_window) begin
+        board.score_beat(int'(out_tile), out_first, out_last, out_data);
+      end else if (out_valid === 1'b1 && out_ready) begin
+        lost_beats++;
+      end
+      accepted_in = in_valid && in_ready === 1'b1;
+      if (accepted_in && rst_n) begin
+        board.feed_beat(in_data, in_last);
+      end
+      if (in_valid && in_ready !== 1'b1) begin
+        in_stall_cycles++;
+      end
+
+      // check that the input opens after a reset
+      if (board.ready_watch && rst_n) begin
+        if (in_ready === 1'b1) begin
+          board.ready_watch = 1'b0;
+          if (board.offered_at_release) begin
+            $display("bench: in_ready rose %0d cycles after rst_n, with a beat offered from the first cycle", cycle - board.release_cycle);
+          end else begin
+            $display("bench: in_ready rose %0d cycles after rst_n", cycle - board.release_cycle);
+          end
+        end else if (cycle - board.release_cycle > 200) begin
+          board.ready_watch = 1'b0;
+          fail("in_ready did not rise within 200 cycles after rst_n");
+        end
+      end
+    end
+    stalled_previous = out_valid === 1'b1 && !out_ready;
+    held_output = {out_first, out_last, out_tile, out_data};
+    core_settled_previous = core_settled;
+    rst_n_previous = rst_n;
+
+    // drive the input stream
+    if (accepted_in && in_queue.size() != 0) begin
+      void'(in_queue.pop_front());
+    end
+    if (!in_valid || accepted_in) begin
+      if (in_queue.size() != 0 && tb_random::below(100) >= in_gap_percent) begin
+        in_valid <= 1'b1;
+        in_data <= in_queue[0].data;
+        in_last <= in_queue[0].last;
+      end else begin
+        in_valid <= 1'b0;
+        in_last <= 1'b0;
+      end
+    end
+
+    // drive out_ready
+    case (ready_mode)
+      READY_HIGH: out_ready <= 1'b1;
+      READY_LOW: out_ready <= 1'b0;
+      READY_RANDOM: out_ready <= tb_random::below(100) < ready_percent;
+      default: begin
+        ready_phase = (ready_phase + 1) % (ready_low_cycles + ready_high_cycles);
+        out_ready <= ready_phase >= ready_low_cycles;
+      end
+    endcase
+  end
+
+  // cfg-side monitor
+  always @(posedge cfg_clk) begin
+    bit cfg_settled;
+    bit reset_window;
+    if (!cfg_rst_n) begin
+      cfg_rst_low_cycles++;
+      if (board.write_pending) begin
+        board.pending_disturbed = 1'b1;
+      end
+    end else begin
+      cfg_rst_low_cycles = 0;
+    end
+    cfg_settled = cfg_rst_low_cycles >= CFG_RESET_SETTLE_CYCLES;
+    if (cfg_settled) begin
+      cfg_judge = 1'b1;
+    end
+    reset_window = cfg_settled || cfg_settled_previous;
+
+    if (cfg_judge) begin
+      // check the acknowledge in reset
+      if (reset_window && cfg_ack !== 1'b0) begin
+        fail("cfg_ack is not 0 while the cfg_clk domain is in reset");
+      end
+      if (!reset_window && $isunknown(cfg_ack)) begin
+        fail("cfg_ack is unknown");
+      end
+
+      // check the four-phase handshake
+      // A requester reset together with the port may drop cfg_req before the reset acts.
+      if (cfg_ack === 1'b1 && !cfg_ack_previous && cfg_rst_n) begin
+        if (!cfg_req_previous) begin
+          fail("cfg_ack rose without cfg_req");
+        end
+        if (acks_this_request != 0) begin
+          fail("one request acknowledged twice");
+        end
+        if (!rst_n && ($realtime - rst_fall_time) > ACK_IN_RESET_NS) begin
+          fail("request acknowledged while the clk domain is in reset");
+        end
+        if ($isunknown(cfg_rdata)) begin
+          fail("cfg_rdata is unknown with cfg_ack");
+        end
+        acks_this_request++;
+      end
+      if (cfg_ack !== 1'b1 && cfg_ack_previous && cfg_req_previous && cfg_rst_low_cycles == 0 && cfg_rst_n) begin
+        fail("cfg_ack dropped while cfg_req was still 1");
+      end
+    end
+    if (cfg_req && !cfg_req_previous) begin
+      acks_this_request = 0;
+    end
+    cfg_ack_previous = cfg_ack === 1'b1;
+    cfg_req_previous = cfg_req;
+    cfg_settled_previous = cfg_settled;
+  end
+
+  // register port master
+  task automatic cfg_access(input bit write, input logic [3:0] address, input logic [15:0] data, output logic [15:0] read_data, output bit acknowledged);
+    int waited;
+
+    // raise the request
+    @(posedge cfg_clk);
+    cfg_req <= 1'b1;
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    if (write) begin
+      board.begin_write(address, data);
+    end
+    cfg_transfers++;
+
+    // wait for the acknowledge
+    acknowledged = 1'b0;
+    read_data = '0;
+    waited = 0;
+    while (!acknowledged && waited < CFG_TIMEOUT_CYCLES) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (cfg_ack === 1'b1) begin
+        acknowledged = 1'b1;
+        read_data = cfg_rdata;
+      end
+    end
+    if (!acknowledged) begin
+      fail($sformatf("register %0h %s not acknowledged within %0d cfg_clk cycles", address, write ? "write" : "read", CFG_TIMEOUT_CYCLES));
+    end
+
+    // finish the handshake
+    cfg_req <= 1'b0;
+    if (write) begin
+      board.end_write();
+    end
+    waited = 0;
+    while (cfg_ack !== 1'b0 && waited < CFG_TIMEOUT_CYCLES) begin
+      @(posedge cfg_clk);
+      waited++;
+    end
+    if (cfg_ack !== 1'b0) begin
+      fail("cfg_ack stays 1 after cfg_req dropped");
+    end
+    if (acknowledged && write && read_data !== 16'h0000) begin
+      fail($sformatf("cfg_rdata is %04h for a write, not 0", read_data));
+    end
+  endtask
+
+  task automatic cfg_write(input logic [3:0] address, input logic [15:0] data);
+    logic [15:0] read_data;
+    bit acknowledged;
+    cfg_access(1'b1, address, data, read_data, acknowledged);
+  endtask
+
+  task automatic cfg_read(input logic [3:0] address, output logic [15:0] data);
+    bit acknowledged;
+    cfg_access(1'b0, address, '0, data, acknowledged);
+  endtask
+
+  task automatic cfg_expect(input logic [3:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] data;
+    cfg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %0h reads %04h, expected %04h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic cfg_read_setting(input logic [3:0] address, output logic [15:0] data);
+    cfg_read(address, data);
+    board.readback(address, data);
+  endtask
+
+  // write every setting that may differ
+  task automatic set_settings(input settings_t settings);
+    settings_t current;
+    bit known;
+    known = board.settings_known(current);
+    if (!known || current.threshold != settings.threshold) begin
+      cfg_write(ADDR_THRESHOLD, 16'(settings.threshold));
+    end
+    if (!known || current.step != settings.step) begin
+      cfg_write(ADDR_STEP, 16'(settings.step));
+    end
+    if (!known || current.bypass != settings.bypass) begin
+      cfg_write(ADDR_BYPASS, 16'(settings.bypass));
+    end
+  endtask
+
+  // input stream
+  function automatic void send_beats(input block_data beats, input int count, input int last_at);
+    in_item_t item;
+    for (int beat = 0; beat < count; beat++) begin
+      item.data = beats.beat[beat % BEATS_PER_BLOCK];
+      item.last = beat == last_at;
+      in_queue.push_back(item);
+    end
+  endfunction
+
+  // drop the queued beats, except one already offered
+  function automatic void truncate_input();
+    while (in_queue.size() > (in_valid ? 1 : 0)) begin
+      void'(in_queue.pop_back());
+    end
+  endfunction
+
+  function automatic void send_block(input block_data beats);
+    send_beats(beats, BEATS_PER_BLOCK, BEATS_PER_BLOCK - 1);
+  endfunction
+
+  function automatic void send_pattern(input pattern_t pattern, input int weight);
+    block_data beats;
+    beats = new();
+    beats.make(pattern, weight);
+    send_block(beats);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_input_idle(input int timeout);
+    int waited;
+    waited = 0;
+    while ((in_queue.size() != 0 || in_valid) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (in_queue.size() != 0 || in_valid) begin
+      fail($sformatf("input stream stalled with %0d beats left (in_ready %0d)", in_queue.size(), in_ready));
+      truncate_input();
+    end
+  endtask
+
+  task automatic wait_drained(input int timeout);
+    int waited;
+    wait_input_idle(timeout);
+    waited = 0;
+    while (board.outstanding_blocks() != 0 && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (board.outstanding_blocks() != 0) begin
+      board.report_undelivered();
+    end
+  endtask
+
+  task automatic wait_until_loading(input int low, input int high, input int timeout);
+    int waited;
+    waited = 0;
+    while (!(board.assembly_count >= low && board.assembly_count <= high) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_blocks(input int count, input int timeout);
+    int waited;
+    waited = 0;
+    while (board.blocks_completed < count && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (board.blocks_completed < count) begin
+      fail($sformatf("only %0d of %0d blocks accepted in time", board.blocks_completed, count));
+    end
+  endtask
+
+  // place an asynchronous edge away from the clk edges
+  task automatic avoid_clk_edge();
+    realtime since;
+    since = $realtime - last_clk_edge;
+    if (since < 0.05 || since > period_ns - 0.05) begin
+      #(0.1);
+    end
+  endtask
+
+  task automatic core_reset_pulse(input realtime length);
+    avoid_clk_edge();
+    rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(input realtime length);
+    cfg_rst_n = 1'b0;
+    #(length);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse(input realtime length);
+    avoid_clk_edge();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    #(length);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // start at a random point inside a cfg_clk cycle
+  task automatic cfg_cycle_offset();
+    #(0.4 + 0.001 * tb_random::below(4200));
+  endtask
+
+  // reference model against the case files
+  task automatic check_cases();
+    expected_block model;
+    int mismatches;
+
+    // Loops that call tasks carry unroll_disable, so Verilator does not copy each body.
+    /* verilator unroll_disable */
+    for (int index = 0; index < CASE_COUNT; index++) begin
+      string folder;
+      folder = $sformatf("tests/cases/w%0d/", BLOCK_WIDTH);
+      for (int beat = 0; beat < BEATS_PER_BLOCK; beat++) begin
+        file_beats[beat] = '1;
+      end
+      for (int beat = 0; beat < OUT_BEATS_PER_BLOCK; beat++) begin
+        file_result[beat] = '1;
+      end
+      for (int word = 0; word < BANK_WORDS; word++) begin
+        file_words[word] = '1;
+      end
+      $readmemh({folder, case_names[index], ".in.hex"}, file_beats);
+      $readmemh({folder, case_names[index], ".out.hex"}, file_result);
+      $readmemh({folder, case_names[index], ".words.hex"}, file_words);
+      case_beats[index] = new();
+      for (int beat = 0; beat < BEATS_PER_BLOCK; beat++) begin
+        case_beats[index].beat[beat] = file_beats[beat];
+      end
+
+      // compare the words and the result
+      model = new();
+      model.add_candidate(case_beats[index], case_settings(index));
+      mismatches = 0;
+      for (int word = 0; word < BANK_WORDS; word++) begin
+        if (case_beats[index].word(word) !== file_words[word]) begin
+          mismatches++;
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("case %s: %0d bank words differ from the case file", case_names[index], mismatches));
+      end
+      mismatches = 0;
+      for (int beat = 0; beat < OUT_BEATS_PER_BLOCK; beat++) begin
+        if (model.image[0][beat] !== file_result[beat]) begin
+          if (mismatches == 0) begin
+            $display("bench: case %s beat %0d: model %s, case file %s", case_names[index], beat, beat_text(model.image[0][beat]), beat_text(file_result[beat]));
+          end
+          mismatches++;
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("case %s: %0d output beats of the bench model differ from the case file", case_names[index], mismatches));
+      end
+    end
+    $display("bench: reference model checked against %0d cases in tests/cases/w%0d", CASE_COUNT, BLOCK_WIDTH);
+  endtask
+
+  // send one case with its settings
+  task automatic send_case(input int index);
+    wait_input_idle(20000);
+    set_settings(case_settings(index));
+    send_block(case_beats[index]);
+  endtask
+
+  // figures of the sustained workload
+  task automatic test_workload();
+    localparam int BLOCKS = 3 * TILES + 1;
+    real rate;
+    $display("workload: %0d blocks with in_valid and out_ready held high", BLOCKS);
+    ready_mode = READY_HIGH;
+    in_gap_percent = 0;
+    board.window_start_block = TILES;
+    board.window_end_block = 3 * TILES;
+    send_block(case_beats[CASE_DEFAULTS]);
+    /* verilator unroll_disable */
+    for (int block = 1; block < BLOCKS; block++) begin
+      send_pattern(PATTERN_SCENE, -1);
+    end
+    wait_drained(30000);
+    $display("workload: %0d blocks checked, %0d input stall cycles", board.blocks_checked, in_stall_cycles);
+
+    // The start of iteration 1 is not visible at the ports, so tile_cycles counts from the
+    // acceptance of the block's last input beat, an upper bound of the tile's own time.
+    $display("FIGURE tile_cycles %0d", board.tile_cycles_max);
+    if (board.tile_cycles_max > TILE_CYCLES_LIMIT) begin
+      fail($sformatf("tile_cycles %0d exceeds %0d", board.tile_cycles_max, TILE_CYCLES_LIMIT));
+    end
+    if (!board.window_closed) begin
+      fail("workload: the rate window did not close");
+    end else begin
+      rate = real'(board.window_beats * BEAT_PIXELS) / real'(board.window_end_cycle - board.window_start_cycle);
+      $display("workload: window of blocks %0d to %0d, %0d beats in %0d cycles", board.window_start_block, board.window_end_block - 1, board.window_beats, board.window_end_cycle - board.window_start_cycle);
+      $display("FIGURE output_pixels_per_clock %0.4f", rate);
+      if (rate < RATE_LIMIT) begin
+        fail($sformatf("output rate %0.4f pixels per clock is below %0.1f", rate, RATE_LIMIT));
+      end
+    end
+  endtask
+
+  // random gaps and random out_ready
+  task automatic shuffle_traffic();
+    int choice;
+    choice = tb_random::below(6);
+    in_gap_percent = (tb_random::below(3) == 0) ? 0 : tb_random::range(5, 70);
+    case (choice)
+      0: ready_mode = READY_HIGH;
+      1, 2: begin
+        ready_mode = READY_RANDOM;
+        ready_percent = tb_random::range(30, 95);
+      end
+      3: begin
+        ready_mode = READY_PATTERN;
+        ready_low_cycles = tb_random::range(1, 4);
+        ready_high_cycles = tb_random::range(1, 4);
+      end
+      default: begin
+        ready_mode = READY_PATTERN;
+        ready_low_cycles = tb_random::range(5, 16);
+        ready_high_cycles = tb_random::range(4, 12);
+      end
+    endcase
+  endtask
+
+  task automatic run_shuffled(input int timeout);
+    int waited;
+    waited = 0;
+    while ((in_queue.size() != 0 || in_valid || board.outstanding_blocks() != 0) && waited < timeout) begin
+      shuffle_traffic();
+      wait_cycles(600);
+      waited += 600;
+    end
+    ready_mode = READY_HIGH;
+    wait_drained(20000);
+  endtask
+
+  task automatic test_random();
+    $display("random: input gaps and out_ready patterns, settings of case ties");
+    send_case(CASE_TIES);
+    /* verilator unroll_disable */
+    for (int block = 0; block < 7; block++) begin
+      send_pattern(tb_random::below(2) == 0 ? PATTERN_RANDOM : PATTERN_SCENE, -1);
+    end
+    run_shuffled(60000);
+    $display("random: %0d blocks checked, settings of case noise", board.blocks_checked);
+    send_case(CASE_NOISE);
+    /* verilator unroll_disable */
+    for (int block = 0; block < 7; block++) begin
+      send_pattern(tb_random::below(2) == 0 ? PATTERN_RANDOM : PATTERN_SCENE, -1);
+    end
+    run_shuffled(60000);
+    $display("random: %0d blocks checked", board.blocks_checked);
+  endtask
+
+  // out_ready low for thousands of cycles with two tiles in iteration 4
+  task automatic test_stall();
+    int waited;
+    $display("stall: long out_ready stalls with two tiles mid-block");
+    ready_mode = READY_HIGH;
+    in_gap_percent = 0;
+    send_case(CASE_STEP3);
+    /* verilator unroll_disable */
+    for (int block = 0; block < 19; block++) begin
+      send_pattern(PATTERN_SCENE, -1);
+    end
+    /* verilator unroll_disable */
+    for (int stall = 0; stall < 2; stall++) begin
+      waited = 0;
+      while (board.tiles_mid_block() < 2 && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (board.tiles_mid_block() < 2) begin
+        fail("stall: two tiles never were mid-block at once");
+      end
+      $display("stall: out_ready low for %0d cycles from cycle %0d, %0d tiles mid-block", 2400 - 300 * stall, cycle, board.tiles_mid_block());
+      ready_mode = READY_LOW;
+      wait_cycles(2400 - 300 * stall);
+      if (out_valid !== 1'b1) begin
+        fail("stall: no beat waiting at the end of the stall");
+      end
+      $display("stall: %0d tiles mid-block at the end of the stall", board.tiles_mid_block());
+      ready_mode = READY_HIGH;
+      wait_cycles(1200);
+    end
+
+    // exercise the credit loop with short patterns
+    /* verilator unroll_disable */
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      ready_mode = READY_PATTERN;
+      ready_low_cycles = (pattern < 3) ? pattern + 1 : 3 * pattern;
+      ready_high_cycles = (pattern % 2 == 0) ? 1 : 3;
+      wait_cycles(700);
+    end
+    ready_mode = READY_HIGH;
+    wait_drained(30000);
+    $display("stall: %0d blocks checked", board.blocks_checked);
+  endtask
+
+  // two different blocks back to back into each tile's bank 0
+  task automatic test_banks();
+    block_data first;
+    block_data second;
+    block_data beats;
+    $display("banks: blocks b and b+8 are complements of each other");
+    ready_mode = READY_HIGH;
+    in_gap_percent = 0;
+    wait_input_idle(100);
+    set_settings(case_settings(CASE_NOISE));
+    first = new();
+    first.make(PATTERN_SCENE, -1);
+    second = case_beats[CASE_NOISE];
+    send_block(first);
+    send_block(second);
+    for (int block = 2; block < TILES; block++) begin
+      send_pattern(PATTERN_RANDOM, -1);
+    end
+    beats = new();
+    beats.complement(first);
+    send_block(beats);
+    beats.complement(second);
+    send_block(beats);
+    /* verilator unroll_disable */
+    for (int block = TILES + 2; block < 2 * TILES; block++) begin
+      send_pattern(PATTERN_SCENE, -1);
+    end
+    send_block(first);
+    send_block(second);
+    wait_drained(30000);
+    $display("banks: %0d blocks checked", board.blocks_checked);
+  endtask
+
+  // settings written during traffic
+  task automatic random_setting_write();
+    settings_t current;
+    int choice;
+    logic [15:0] data;
+    choice = tb_random::below(10);
+    void'(board.settings_known(current));
+    data = 16'(tb_random::word()) & 16'hf000;
+    if (choice < 5) begin
+      case (tb_random::below(4))
+        0: data[11:0] = 12'(tb_random::below(8));
+        1: data[11:0] = 12'(tb_random::range(8, 300));
+        2: data[11:0] = 12'hfff;
+        default: data[11:0] = 12'(tb_random::word());
+      endcase
+      cfg_write(ADDR_THRESHOLD, data);
+    end else if (choice < 8) begin
+      data[1:0] = 2'(tb_random::word());
+      data[11:2] = 10'(tb_random::word());
+      cfg_write(ADDR_STEP, data);
+    end else begin
+      data[0] = !current.bypass;
+      data[11:1] = 11'(tb_random::word());
+      cfg_write(ADDR_BYPASS, data);
+    end
+  endtask
+
+  task automatic test_settings();
+    localparam int BLOCKS = 24;
+    int writes;
+    int mid_load;
+    int boundary;
+    logic [15:0] data;
+    $display("settings: writes during traffic, %0d blocks", BLOCKS);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    in_gap_percent = 10;
+    send_case(CASE_STEP1);
+    /* verilator unroll_disable */
+    for (int block = 1; block < BLOCKS; block++) begin
+      send_pattern(tb_random::below(3) == 0 ? PATTERN_RANDOM : PATTERN_SCENE, -1);
+    end
+    writes = 0;
+    mid_load = 0;
+    boundary = 0;
+    while (board.blocks_completed < BLOCKS - 1 && writes < 60) begin
+      case (tb_random::below(6))
+        0: wait_cycles(tb_random::range(20, 400));
+        1, 2: begin
+          wait_until_loading(32, BEATS_PER_BLOCK - 200, 8000);
+          mid_load++;
+        end
+        3, 4: begin
+          wait_until_loading(BEATS_PER_BLOCK - tb_random::range(1, 48), BEATS_PER_BLOCK - 1, 8000);
+          boundary++;
+        end
+        default: begin
+          wait_cycles(tb_random::range(20, 200));
+          cfg_read_setting(4'(tb_random::below(3)), data);
+        end
+      endcase
+      random_setting_write();
+      writes++;
+    end
+    $display("settings: %0d writes (%0d inside a load, %0d near a block start)", writes, mid_load, boundary);
+    ready_mode = READY_HIGH;
+    wait_drained(30000);
+    cfg_read_setting(ADDR_THRESHOLD, data);
+    cfg_read_setting(ADDR_STEP, data);
+    cfg_read_setting(ADDR_BYPASS, data);
+    $display("settings: %0d blocks checked, %0d of them with either setting", board.blocks_checked, board.ambiguous_blocks);
+  endtask
+
+  // settings and pixel extremes
+  task automatic send_with_settings(input pattern_t pattern, input int weight, input int threshold, input int step, input bit bypass);
+    settings_t settings;
+    settings.threshold = THRESH_BITS'(threshold);
+    settings.step = STEP_SEL_BITS'(step);
+    settings.bypass = bypass;
+    wait_input_idle(20000);
+    set_settings(settings);
+    send_pattern(pattern, weight);
+  endtask
+
+  task automatic test_extremes();
+    $display("extremes: %0d cases and saturating patterns", CASE_COUNT);
+    ready_mode = READY_HIGH;
+    in_gap_percent = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index < CASE_COUNT; index++) begin
+      send_case(index);
+    end
+    /* verilator unroll_disable */
+    for (int step = 0; step < 4; step++) begin
+      send_with_settings(PATTERN_ROW_STRIPES, 15, 4095, step, 1'b0);
+    end
+    send_with_settings(PATTERN_COLUMN_STRIPES, 15, 4095, 0, 1'b0);
+    send_with_settings(PATTERN_FLAT_HIGH, 15, 4095, 0, 1'b0);
+    send_with_settings(PATTERN_FLAT_LOW, 15, 4095, 0, 1'b0);
+    send_with_settings(PATTERN_IMPULSES, -1, 1, 1, 1'b0);
+    send_with_settings(PATTERN_RANDOM, 15, 4094, 0, 1'b0);
+    send_with_settings(PATTERN_CHECKER, -1, 4095, 0, 1'b1);
+    send_with_settings(PATTERN_RAMP, 7, 2048, 1, 1'b0);
+    wait_drained(30000);
+    $display("extremes: %0d blocks checked", board.blocks_checked);
+  endtask
+
+  // malformed blocks
+  task automatic check_errors(input string what);
+    logic [15:0] data;
+    wait_input_idle(20000);
+    wait_cycles(20);
+    cfg_read(ADDR_ERRORS, data);
+    if (data !== 16'(board.errors_model)) begin
+      fail($sformatf("%s: ERRORS reads %0d, expected %0d", what, data, board.errors_model));
+    end else begin
+      $display("bench: %s, ERRORS reads %0d", what, data);
+    end
+  endtask
+
+  task automatic check_discarding(input bit expected);
+    logic [15:0] data;
+    wait_input_idle(20000);
+    wait_cycles(20);
+    cfg_read(ADDR_STATUS, data);
+    if (data[8] !== expected || data[15:9] !== 7'd0) begin
+      fail($sformatf("STATUS reads %04h, discarding bit expected %0d", data, expected));
+    end
+  endtask
+
+  task automatic test_malformed();
+    block_data beats;
+    int expected_blocks;
+    $display("malformed: early, late and missing in_last");
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    in_gap_percent = 5;
+    beats = new();
+    beats.make(PATTERN_RANDOM, -1);
+
+    // early in_last
+    send_block(case_beats[CASE_DEFAULTS]);
+    send_beats(beats, 100, 99);
+    send_pattern(PATTERN_SCENE, -1);
+    send_beats(beats, 1, 0);
+    send_beats(beats, BEATS_PER_BLOCK - 1, BEATS_PER_BLOCK - 2);
+    send_pattern(PATTERN_SCENE, -1);
+    check_errors("after three early in_last");
+
+    // late in_last, paused while the feeder discards
+    send_beats(beats, BEATS_PER_BLOCK + 10, -1);
+    check_discarding(1'b1);
+    send_beats(beats, 27, 26);
+    check_discarding(1'b0);
+    send_pattern(PATTERN_SCENE, -1);
+
+    // missing in_last swallows the next block
+    send_beats(beats, BEATS_PER_BLOCK, -1);
+    send_pattern(PATTERN_SCENE, -1);
+    send_pattern(PATTERN_SCENE, -1);
+    send_beats(beats, BEATS_PER_BLOCK + 1, BEATS_PER_BLOCK);
+    send_pattern(PATTERN_SCENE, -1);
+    ready_mode = READY_HIGH;
+    wait_drained(30000);
+    expected_blocks = 6;
+    if (board.blocks_completed != expected_blocks || board.errors_model != 6 || board.next_tile != expected_blocks) begin
+      fail($sformatf("bench: feeder model counts %0d blocks and %0d errors", board.blocks_completed, board.errors_model));
+    end
+    check_errors("after six malformed blocks");
+    cfg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS when idle");
+
+    // clear the count and drop one more
+    cfg_write(ADDR_ERRORS, 16'ha5a5);
+    check_errors("after a write to ERRORS");
+    send_beats(beats, 5, 4);
+    send_pattern(PATTERN_SCENE, -1);
+    wait_drained(30000);
+    check_errors("after one more early in_last");
+
+    // let any output of the dropped blocks appear
+    wait_cycles(4500);
+    $display("malformed: %0d blocks checked, %0d dropped", board.blocks_checked, board.drops_total);
+  endtask
+
+  // ERRORS saturates at ffff
+  task automatic test_saturation();
+    block_data beats;
+    in_item_t item;
+    $display("saturation: 65537 one-beat blocks");
+    ready_mode = READY_HIGH;
+    in_gap_percent = 0;
+    beats = new();
+    beats.make(PATTERN_RANDOM, -1);
+    item.data = beats.beat[0];
+    item.last = 1'b1;
+    for (int beat = 0; beat < 65537; beat++) begin
+      in_queue.push_back(item);
+    end
+    wait_input_idle(200000);
+    check_errors("after 65537 one-beat blocks");
+    send_block(case_beats[CASE_DEFAULTS]);
+    wait_drained(30000);
+    check_errors("after a well-formed block");
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic test_reset();
+    logic [15:0] data;
+    logic [15:0] old_threshold;
+    logic [15:0] new_threshold;
+    $display("reset: rst_n and cfg_rst_n alone in mid-traffic");
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    in_gap_percent = 0;
+    send_case(CASE_STEP2);
+    /* verilator unroll_disable */
+    for (int block = 1; block < 8; block++) begin
+      send_pattern(PATTERN_SCENE, -1);
+    end
+
+    // rst_n with a write in flight
+    wait_blocks(4, 20000);
+    wait_until_loading(100, 300, 8000);
+    $display("reset: rst_n during a THRESHOLD write, at cycle %0d of a load", board.assembly_count);
+    fork
+      cfg_write(ADDR_THRESHOLD, 16'h02aa);
+      begin
+        repeat (2) @(posedge cfg_clk);
+        cfg_cycle_offset();
+        core_reset_pulse(150 * period_ns);
+      end
+    join
+    cfg_read_setting(ADDR_THRESHOLD, data);
+    if (data !== 16'h0020 && data !== 16'h02aa) begin
+      fail($sformatf("THRESHOLD reads %04h after rst_n during a write", data));
+    end
+    cfg_expect(ADDR_STEP, 16'h0000, "STEP after rst_n");
+    cfg_expect(ADDR_BYPASS, 16'h0000, "BYPASS after rst_n");
+    while (board.errors_model == 0 && in_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    if (board.errors_model != 1) begin
+      fail("bench: the resumed stream was not dropped by the feeder model");
+    end
+    cfg_expect(ADDR_ERRORS, 16'h0001, "ERRORS after the stream resumed mid-block");
+    /* verilator unroll_disable */
+    for (int block = 0; block < 6; block++) begin
+      send_pattern(PATTERN_SCENE, -1);
+    end
+
+    // rst_n alone, then a read in the first cfg_clk cycle
+    cfg_write(ADDR_STEP, 16'h0003);
+    wait_blocks(board.blocks_completed + 2, 20000);
+    wait_until_loading(200, 400, 8000);
+    $display("reset: rst_n alone at cycle %0d of a load, read right after it", board.assembly_count);
+    cfg_cycle_offset();
+    core_reset_pulse(100 * period_ns);
+    cfg_expect(ADDR_STEP, 16'h0000, "STEP read in the first cfg_clk cycle after rst_n");
+
+    // cfg_rst_n while a write waits, request held
+    for (int block = 0; block < 8; block++) begin
+      send_pattern(PATTERN_SCENE, -1);
+    end
+    wait_blocks(board.blocks_completed + 2, 20000);
+    cfg_read_setting(ADDR_THRESHOLD, old_threshold);
+    new_threshold = ~old_threshold & 16'h0fff;
+    $display("reset: cfg_rst_n during a THRESHOLD write with cfg_req held");
+    fork
+      cfg_write(ADDR_THRESHOLD, new_threshold);
+      begin
+        repeat (3) @(posedge cfg_clk);
+        cfg_cycle_offset();
+        cfg_reset_pulse(reset_min_ns + 20.0);
+      end
+    join
+    cfg_read_setting(ADDR_THRESHOLD, data);
+    if (data !== new_threshold) begin
+      fail($sformatf("THRESHOLD reads %04h after a held write through cfg_rst_n, expected %04h", data, new_threshold));
+    end
+
+    // cfg_rst_n while a write is in flight, request dropped
+    old_threshold = data;
+    new_threshold = 16'h0555;
+    $display("reset: cfg_rst_n during a THRESHOLD write with cfg_req dropped");
+    @(posedge cfg_clk);
+    cfg_req <= 1'b1;
+    cfg_we <= 1'b1;
+    cfg_addr <= ADDR_THRESHOLD;
+    cfg_wdata <= new_threshold;
+    board.begin_write(ADDR_THRESHOLD, new_threshold);
+    repeat (3) @(posedge cfg_clk);
+    cfg_cycle_offset();
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    board.pending_disturbed = 1'b1;
+    board.end_write();
+    #(reset_min_ns + 10.0);
+    cfg_rst_n = 1'b1;
+    cfg_read_setting(ADDR_THRESHOLD, data);
+    if (data !== old_threshold && data !== new_threshold) begin
+      fail($sformatf("THRESHOLD reads %04h after cfg_rst_n, expected %04h or %04h", data, old_threshold, new_threshold));
+    end
+    $display("reset: THRESHOLD reads %04h after the interrupted write", data);
+
+    ready_mode = READY_HIGH;
+    wait_drained(30000);
+    check_errors("after both rst_n pulses");
+    $display("reset: %0d blocks checked", board.blocks_checked);
+  endtask
+
+  // minimum resets from a random state and across one transfer
+  task automatic sweep_step(input int kind, input int offset, input logic [15:0] old_value, input logic [15:0] new_value, output logic [15:0] final_value);
+    logic [15:0] data;
+    fork
+      cfg_write(ADDR_THRESHOLD, new_value);
+      begin
+        @(posedge cfg_clk);
+        repeat (offset) @(posedge cfg_clk);
+        cfg_cycle_offset();
+        case (kind)
+          0: core_reset_pulse(reset_min_ns);
+          1: cfg_reset_pulse(reset_min_ns);
+          default: both_reset_pulse(reset_min_ns);
+        endcase
+      end
+    join
+    cfg_read_setting(ADDR_THRESHOLD, data);
+    if (kind == 1 && data !== new_value) begin
+      fail($sformatf("cfg_rst_n at cycle %0d of a write: THRESHOLD reads %04h, expected %04h", offset, data, new_value));
+    end
+    if (kind != 1 && data !== old_value && data !== new_value) begin
+      fail($sformatf("reset kind %0d at cycle %0d of a write: THRESHOLD reads %04h, expected %04h or %04h", kind, offset, data, old_value, new_value));
+    end
+    final_value = data;
+  endtask
+
+  task automatic test_minreset();
+    logic [15:0] data;
+    logic [15:0] current;
+    int transfer_cycles;
+    logic [15:0] new_value;
+    $display("minreset: resets of %0.2f ns (64 clk and at least 10 cfg_clk cycles)", reset_min_ns);
+
+    // random traffic, then each reset
+    in_gap_percent = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    send_case(CASE_BYPASS_RANDOM);
+    /* verilator unroll_disable */
+    for (int block = 0; block < 24; block++) begin
+      send_pattern(PATTERN_RANDOM, -1);
+    end
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 3; kind++) begin
+      fork
+        wait_cycles(1200 + tb_random::below(600));
+        begin
+          wait_cycles(tb_random::below(400));
+          random_setting_write();
+        end
+      join
+      shuffle_traffic();
+      fork
+        random_setting_write();
+        begin
+          repeat (tb_random::below(6)) @(posedge cfg_clk);
+          cfg_cycle_offset();
+          $display("minreset: reset kind %0d at cycle %0d in traffic", kind, cycle);
+          case (kind)
+            0: core_reset_pulse(reset_min_ns);
+            1: cfg_reset_pulse(reset_min_ns);
+            default: both_reset_pulse(reset_min_ns);
+          endcase
+        end
+      join
+      cfg_read_setting(ADDR_THRESHOLD, data);
+      cfg_read_setting(ADDR_STEP, data);
+      cfg_read_setting(ADDR_BYPASS, data);
+    end
+    truncate_input();
+    ready_mode = READY_HIGH;
+    wait_cycles(8);
+    wait_drained(30000);
+
+    // measure one transfer
+    cfg_read_setting(ADDR_THRESHOLD, current);
+    transfer_cycles = 0;
+    fork
+      cfg_write(ADDR_THRESHOLD, 16'h0020);
+      begin
+        @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        transfer_cycles = 1;
+        while (cfg_req || cfg_ack) begin
+          @(posedge cfg_clk);
+          transfer_cycles++;
+        end
+      end
+    join
+    current = 16'h0020;
+    $display("minreset: one write takes %0d cfg_clk cycles, sweeping resets over %0d cycles", transfer_cycles, transfer_cycles + 4);
+
+    // sweep every reset over every cycle of a write
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < transfer_cycles + 4; offset++) begin
+        if (kind != 1 && current != 16'h0020) begin
+          cfg_write(ADDR_THRESHOLD, 16'h0020);
+          current = 16'h0020;
+        end
+        new_value = (current == 16'h0020) ? 16'h0fdf : 16'h0020;
+        sweep_step(kind, offset, current, new_value, data);
+        current = data;
+      end
+    end
+    $display("minreset: %0d reset positions checked", 3 * (transfer_cycles + 4));
+
+    // the block must work normally afterwards
+    cfg_write(ADDR_ERRORS, 16'h0000);
+    send_case(CASE_DEFAULTS);
+    send_pattern(PATTERN_SCENE, -1);
+    wait_drained(30000);
+    check_errors("after the reset sweep");
+    $display("minreset: %0d blocks checked, %0d core resets", board.blocks_checked, board.core_resets);
+  endtask
+
+  // register map
+  function automatic logic [15:0] register_mask(input logic [3:0] address);
+    case (address)
+      ADDR_THRESHOLD: return 16'h0fff;
+      ADDR_STEP: return 16'h0003;
+      ADDR_BYPASS: return 16'h0001;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] fixed_value(input logic [3:0] address);
+    case (address)
+      ADDR_STATUS: return STATUS_IDLE;
+      ADDR_GEOMETRY: return GEOMETRY_VALUE;
+      ADDR_ID: return ID_VALUE;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // Iterations 1 to 3 take at least 84 rows at two pixels per clock, so every tile of a
+  // back-to-back burst still holds its bank 0 when the burst has been loaded.
+  task automatic check_status_busy(input int count);
+    logic [15:0] expected;
+    expected = STATUS_IDLE;
+    /* verilator unroll_disable */
+    for (int block = 0; block < count; block++) begin
+      expected[(board.next_tile + block) % TILES] = 1'b0;
+      send_pattern(PATTERN_SCENE, -1);
+    end
+    wait_input_idle(20000);
+    wait_cycles(60);
+    cfg_expect(ADDR_STATUS, expected, $sformatf("STATUS after a burst of %0d blocks", count));
+    wait_drained(30000);
+    cfg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after the burst");
+  endtask
+
+  task automatic test_regs();
+    logic [15:0] data;
+    logic [15:0] values [3];
+    $display("regs: reset values, masks, read-only and unmapped addresses");
+
+    // reset values
+    cfg_expect(ADDR_THRESHOLD, 16'h0020, "THRESHOLD reset value");
+    cfg_expect(ADDR_STEP, 16'h0000, "STEP reset value");
+    cfg_expect(ADDR_BYPASS, 16'h0000, "BYPASS reset value");
+    cfg_expect(ADDR_ERRORS, 16'h0000, "ERRORS reset value");
+    /* verilator unroll_disable */
+    for (int address = 3; address < 16; address++) begin
+      if (4'(address) != ADDR_ERRORS) begin
+        cfg_expect(4'(address), fixed_value(4'(address)), "read-only or unmapped after reset");
+      end
+    end
+
+    // all ones, then zeros
+    /* verilator unroll_disable */
+    for (int address = 0; address < 16; address++) begin
+      cfg_write(4'(address), 16'hffff);
+    end
+    /* verilator unroll_disable */
+    for (int address = 0; address < 16; address++) begin
+      cfg_expect(4'(address), register_mask(4'(address)) | fixed_value(4'(address)), "after writing ffff everywhere");
+    end
+    /* verilator unroll_disable */
+    for (int address = 0; address < 3; address++) begin
+      cfg_write(4'(address), 16'h0000);
+      cfg_expect(4'(address), 16'h0000, "after writing 0");
+    end
+
+    // walking ones
+    /* verilator unroll_disable */
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      /* verilator unroll_disable */
+      for (int address = 0; address < 3; address++) begin
+        cfg_write(4'(address), 16'h0001 << bit_index);
+        cfg_expect(4'(address), (16'h0001 << bit_index) & register_mask(4'(address)), "walking one");
+      end
+    end
+
+    // no aliasing from other addresses
+    values[0] = 16'h0a5c;
+    values[1] = 16'h0002;
+    values[2] = 16'h0001;
+    /* verilator unroll_disable */
+    for (int address = 0; address < 3; address++) begin
+      cfg_write(4'(address), values[address]);
+    end
+    /* verilator unroll_disable */
+    for (int address = 3; address < 16; address++) begin
+      if (4'(address) != ADDR_ERRORS) begin
+        cfg_write(4'(address), 16'(tb_random::word()));
+      end
+    end
+    /* verilator unroll_disable */
+    for (int address = 0; address < 3; address++) begin
+      cfg_expect(4'(address), values[address], "after writes to other addresses");
+    end
+    /* verilator unroll_disable */
+    for (int address = 3; address < 16; address++) begin
+      cfg_expect(4'(address), fixed_value(4'(address)), "read-only or unmapped after writes");
+    end
+
+    // settings reach the blocks, STATUS follows a busy tile
+    ready_mode = READY_HIGH;
+    send_case(CASE_THRESH0);
+    wait_input_idle(20000);
+    wait_cycles(60);
+    cfg_expect(ADDR_STATUS, STATUS_IDLE & ~16'h0001, "STATUS with tile 0 busy");
+    wait_drained(20000);
+    cfg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after the block");
+    send_case(CASE_BYPASS_RANDOM);
+    send_case(CASE_WEIGHT0);
+    send_case(CASE_CHECKER);
+    wait_drained(20000);
+    cfg_read_setting(ADDR_THRESHOLD, data);
+    check_status_busy(3);
+    check_status_busy(5);
+    $display("regs: %0d transfers, %0d blocks checked", cfg_transfers, board.blocks_checked);
+  endtask
+
+  // final drain and verdict
+  task automatic finish_run();
+    ready_mode = READY_HIGH;
+    wait_drained(30000);
+    wait_cycles(300);
+    if (board.outstanding_blocks() != 0) begin
+      fail("blocks left in the scoreboard at the end");
+    end
+    $display("bench: %0d blocks and %0d beats checked, %0d register transfers, %0d dropped blocks, %0d beats taken during reset",
+      board.blocks_checked, board.beats_checked, cfg_transfers, board.drops_total, lost_beats);
+    if (board.failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures in test %s", board.failures, test_name);
+    end
+    $finish;
+  endtask
+
+  // main sequence
+  initial begin
+    realtime release_time;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    tb_random::seed(seed);
+    clk_high = $floor(period_ns * 500.0) / 1000.0;
+    clk_low = period_ns - clk_high;
+    cfg_phase = 0.2 + 0.001 * tb_random::below(4600);
+    reset_min_ns = RESET_MIN_CLK_CYCLES * period_ns;
+    if (reset_min_ns < RESET_MIN_CFG_CYCLES * CFG_PERIOD_NS) begin
+      reset_min_ns = RESET_MIN_CFG_CYCLES * CFG_PERIOD_NS;
+    end
+    configured = 1'b1;
+    $display("bench: test %s, seed %0d, clk %0.3f ns, cfg_clk %0.1f ns, block %0dx%0d", test_name, seed, period_ns, CFG_PERIOD_NS, BLOCK_WIDTH, BLOCK_HEIGHT);
+    check_cases();
+
+    // hold both resets, then release them and access the register port at once
+    release_time = (test_name == "minreset") ? reset_min_ns : 120 * period_ns;
+    #(release_time);
+    avoid_clk_edge();
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cfg_expect(ADDR_ID, ID_VALUE, "ID read in the first cfg_clk cycle after reset");
+    cfg_expect(ADDR_GEOMETRY, GEOMETRY_VALUE, "GEOMETRY");
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "stall": test_stall();
+      "banks": test_banks();
+      "settings": test_settings();
+      "extremes": test_extremes();
+      "malformed": test_malformed();
+      "reset": test_reset();
+      "minreset": test_minreset();
+      "regs": test_regs();
+      "saturation": test_saturation();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
