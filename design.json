@@ -80,8 +80,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "sdc/dre_func.sdc",
-      "sdc/dre_shift.sdc"
+      "sdc/dre_func.sdc"
     ]
   },
   "goal": {

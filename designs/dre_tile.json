@@ -67,8 +67,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "sdc/dre_tile_func.sdc",
-      "sdc/dre_tile_shift.sdc"
+      "sdc/dre_tile_func.sdc"
     ]
   },
   "goal": {

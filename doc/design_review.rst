@@ -26,7 +26,7 @@ Bench runs are named by their plusarg (for example ``+test=stall``). Run-based r
      - The platform's model of ``fakeram_256x128`` ORs a write into the old word and starts at X. In block 0 every 0 bit of a loaded word reads back as X, so the whole 56 x 24 result is X. Block 8 in the same bank reads the OR of the two blocks.
      - medium
      - The project writes its own overwrite model of the macro and names it as the macro's model. The platform's model is never compiled.
-     - ``+test=samebank`` (two different blocks into one bank 0 back to back, both results exact). Gate-level runs use the same model.
+     - ``+test=banks`` (two different blocks into one bank 0 back to back, both results exact). Gate-level runs use the same model.
    * - DR-3
      - Eight tiles of four chains, joined in pairs, take all 16 planned scan ports. The top's own ``clk`` flops (at least the 2,208 front-end bits) and its ``cfg_clk`` flops are left without a chain.
      - medium
@@ -71,7 +71,7 @@ Bench runs are named by their plusarg (for example ``+test=stall``). Run-based r
      - ``rst_n`` in the middle of a block. The feeder restarts its count at the next beat, so from then on every block it loads holds the tail of one input block and the head of the next.
      - high
      - ``load_done`` is sent only when ``in_last`` comes with the last counted beat. Otherwise the block is dropped and counted in ``ERRORS``, the feeder discards through the next ``in_last``, and the same bank is refilled from word 0.
-     - ``+test=resets`` (reset in mid-traffic) and ``+test=malformed``.
+     - ``+test=reset`` (reset in mid-traffic) and ``+test=malformed``.
    * - DR-12
      - Under an output stall, a tile starts iteration 1 long after its block was accepted. With settings sampled at that point, a write made in between changes blocks that entered before it.
      - medium

@@ -18,7 +18,6 @@ sdc = ["sdc/dre_tile_shift.sdc"]
 # tile budgets, counted from the mean clock arrival at the tile's registers
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
