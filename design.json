@@ -74,6 +74,7 @@
   "spec": "doc/specification.rst",
   "model": "model/dre_model.py",
   "macros": [
+    "dre_tile",
     "fakeram_256x128"
   ],
   "platform": "asap7",

@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the SS corner with
+5% OCV and 28 ps setup uncertainty, from the flow's own reports. Placement
+runs have ideal clocks, so hold is not repaired yet and overflow and DRC
+counts do not exist before global and detailed routing. Cells are counted
+as placed, without tap and end-cap cells.
+
+=====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
+Run    Level         Commit      Stage reached        WNS ps  TNS ps  Hold ps   Overflow  DRC    Cells, area
+=====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
+R01    ``dre_tile``  69d5690     detailed placement   +0.1    0       not run   not run   not    16,199 cells, 2,937 um2
+                                                                                          run    in a 93.2 x 62.1 um die
+R02    ``dre``       69d5690     detailed placement   +23.4   0       not run   not run   not    16,123 own cells, die
+                                                                                          run    453.5 x 231.4 um
+=====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
+
+Records:
+
+- ``r01-tile-placement.rst``: first synthesis and placement of the tile.
+- ``r02-top-placement.rst``: first synthesis and placement of the top, and
+  the choice of ``BLOCK_WIDTH``.
