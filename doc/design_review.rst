@@ -61,7 +61,7 @@ Bench runs are named by their plusarg (for example ``+test=stall``). Run-based r
      - A shift sign-off mode that holds ``scan_en`` at 1 leaves the register-file flops, behind clock gates whose test enable is held at 1, without a clock. Their scan paths then get no setup or hold check at all.
      - medium
      - ``scan_en`` is left free in the shift-mode SDC too, so every scan flop is clocked in shift mode.
-     - The shift-mode timing runs at SS and FF, and a check that each scan flop has a clock in shift mode.
+     - The shift-mode timing runs at SS and FF, and ``make ci-tile``, whose ``check_setup -no_clock`` on the shift SDC fails the build when a register has no clock (it fails when ``scan_en`` is held at 1 there, see run record R03).
    * - DR-10
      - ``cfg_rst_n`` alone during a write. If the crossing's address and data registers are cleared while the ``clk`` side still samples them, the register can store a value mixed from old and new bits.
      - medium
