@@ -27,6 +27,12 @@ module dre_tb;
   // A clk-side reset clears a pending acknowledge long before the minimum reset length.
   localparam real ACK_IN_RESET_NS = 55.0;
 
+  // register access inside a long rst_n
+  localparam int LONG_RESET_CYCLES = 200;
+  localparam int LONG_RESET_REQUEST_CYCLES = 80;
+  localparam int ACK_HOLD_CLK_CYCLES = 4;
+  localparam int ACK_HOLD_CFG_EDGES = 2;
+
   // bench limits
   localparam int CFG_TIMEOUT_CYCLES = 400;
   localparam int WATCHDOG_CYCLES = 250000;
@@ -773,6 +779,52 @@ module dre_tb;
     ready_mode = READY_HIGH;
     wait_drained(30000);
     $display("stall: %0d blocks checked", board.blocks_checked);
+    write_under_stall();
+  endtask
+
+  // Fill every tile and then every bank 0 with out_ready low, so that eight blocks wait for
+  // iteration 1. A write made then must not reach any of the sixteen blocks.
+  task automatic write_under_stall();
+    localparam int BLOCKS = 2 * TILES;
+    settings_t old_settings;
+    settings_t new_settings;
+    int first_block;
+    int checked;
+    logic [15:0] data;
+    old_settings = '{threshold: 12'd40, step: 2'd3, bypass: 1'b0};
+    new_settings = '{threshold: 12'd300, step: 2'd0, bypass: 1'b0};
+    wait_input_idle(20000);
+    set_settings(old_settings);
+    first_block = board.blocks_completed;
+    checked = board.blocks_checked;
+    $display("stall: %0d blocks with out_ready low, then a THRESHOLD and STEP write", BLOCKS);
+    ready_mode = READY_LOW;
+    wait_cycles(4);
+    /* verilator unroll_disable */
+    for (int block = 0; block < BLOCKS; block++) begin
+      send_pattern(PATTERN_SCENE, -1);
+    end
+    wait_blocks(first_block + BLOCKS, 20000);
+    wait_cycles(40);
+    cfg_read(ADDR_STATUS, data);
+    if (data[TILES-1:0] !== '0) begin
+      fail($sformatf("stall: STATUS reads %04h with a block waiting in every bank 0", data));
+    end
+    if (board.blocks_checked != checked || out_ready !== 1'b0) begin
+      fail("stall: output moved before the write");
+    end
+
+    // write, then release the output
+    set_settings(new_settings);
+    $display("stall: write acknowledged at cycle %0d, releasing out_ready", cycle);
+    wait_cycles(100);
+    ready_mode = READY_HIGH;
+    wait_drained(30000);
+    /* verilator unroll_disable */
+    for (int block = 0; block < BLOCKS; block++) begin
+      check_block_settings(first_block + block, old_settings, "stall");
+    end
+    $display("stall: %0d blocks checked", board.blocks_checked);
   endtask
 
   // two different blocks back to back into each tile's bank 0
@@ -879,6 +931,123 @@ module dre_tb;
     cfg_read_setting(ADDR_STEP, data);
     cfg_read_setting(ADDR_BYPASS, data);
     $display("settings: %0d blocks checked, %0d of them with either setting", board.blocks_checked, board.ambiguous_blocks);
+    settings_per_block();
+  endtask
+
+  // wait for the first beat of a block
+  task automatic wait_block_started(input int number, input int timeout);
+    int waited;
+    waited = 0;
+    while (!(board.blocks_completed == number && board.assembly_count > 0) && board.blocks_completed <= number && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (board.blocks_completed != number || board.assembly_count == 0) begin
+      fail($sformatf("block %0d did not start loading in time (%0d blocks accepted)", number, board.blocks_completed));
+    end
+  endtask
+
+  // check that each block was taken with exactly its own settings
+  task automatic check_block_settings(input int number, input settings_t expected, input string what);
+    if (!board.accepted_candidates.exists(number)) begin
+      fail($sformatf("%s: block %0d was never accepted", what, number));
+    end else if (board.accepted_candidates[number] != 1 || board.accepted_settings[number] != expected) begin
+      fail($sformatf("%s: block %0d is scored with %0d candidates (%s), not only with %s", what, number,
+        board.accepted_candidates[number], settings_text(board.accepted_settings[number]), settings_text(expected)));
+    end
+  endtask
+
+  // Blocks b and b + 8 go to the same tile, and each block has settings of its own. The
+  // writes for a block run while the block before it loads, so in_valid never drops and every
+  // write has been acknowledged before the first beat of its block is offered. The output
+  // is held until block 8 starts and then runs at half rate to stretch iteration 4, so block
+  // b + 8 reaches bank 0 while block b still runs iteration 4.
+  task automatic settings_per_block();
+    localparam int BLOCKS = 2 * TILES;
+    localparam int OVERLAP_MIN_CYCLES = 100;
+    localparam int BYPASS_PICKS = 4;
+
+    // bypass on one block of each tile pair at most
+    int bypass_blocks [BYPASS_PICKS] = '{2, 5, 11, 14};
+    settings_t plan [BLOCKS];
+    int first_block;
+    int tile;
+    int overlap_best [TILES];
+    int overlap_min;
+
+    // choose settings that differ from the previous block and from the block before on the tile
+    /* verilator unroll_disable */
+    for (int k = 0; k < BLOCKS; k++) begin
+      settings_t previous;
+      settings_t same_tile;
+      previous = (k == 0) ? board.settings_candidates[0] : plan[k - 1];
+      same_tile = (k < TILES) ? previous : plan[k - TILES];
+      do begin
+        plan[k].step = STEP_SEL_BITS'(tb_random::below(4));
+      end while (plan[k].step == previous.step || plan[k].step == same_tile.step);
+      do begin
+        plan[k].threshold = THRESH_BITS'(tb_random::range(8, 400));
+      end while (plan[k].threshold == previous.threshold || plan[k].threshold == same_tile.threshold);
+      plan[k].bypass = 1'b0;
+      foreach (bypass_blocks[i]) begin
+        if (bypass_blocks[i] == k) begin
+          plan[k].bypass = 1'b1;
+        end
+      end
+    end
+
+    $display("settings: %0d blocks back to back from cycle %0d, new settings before each block", BLOCKS, cycle);
+    ready_mode = READY_LOW;
+    ready_low_cycles = 1;
+    ready_high_cycles = 1;
+    in_gap_percent = 0;
+    wait_input_idle(20000);
+    first_block = board.blocks_completed;
+    set_settings(plan[0]);
+    send_pattern(PATTERN_SCENE, -1);
+
+    // write the settings of the next block while this one loads
+    /* verilator unroll_disable */
+    for (int k = 0; k < BLOCKS; k++) begin
+      wait_block_started(first_block + k, 20000);
+      if (k == TILES) begin
+        ready_mode = READY_PATTERN;
+      end
+      if (k + 1 < BLOCKS) begin
+        set_settings(plan[k + 1]);
+        if (board.blocks_completed != first_block + k || in_queue.size() < 2) begin
+          fail($sformatf("settings: the writes for block %0d outlasted the load of block %0d", first_block + k + 1, first_block + k));
+        end
+        send_pattern(PATTERN_SCENE, -1);
+      end
+    end
+    wait_drained(30000);
+
+    // check the settings, and that every tile loaded while running iteration 4
+    for (int t = 0; t < TILES; t++) begin
+      overlap_best[t] = -1;
+    end
+    /* verilator unroll_disable */
+    for (int k = 0; k < BLOCKS; k++) begin
+      check_block_settings(first_block + k, plan[k], "settings per block");
+      if (k + TILES < BLOCKS && board.successor_overlap.exists(first_block + k)) begin
+        tile = (first_block + k) % TILES;
+        if (board.successor_overlap[first_block + k] > overlap_best[tile]) begin
+          overlap_best[tile] = board.successor_overlap[first_block + k];
+        end
+      end
+    end
+    overlap_min = overlap_best[0];
+    for (int t = 1; t < TILES; t++) begin
+      if (overlap_best[t] < overlap_min) begin
+        overlap_min = overlap_best[t];
+      end
+    end
+    $display("settings: on every tile block b + 8 was loaded at least %0d cycles before block b ended", overlap_min);
+    if (overlap_min < OVERLAP_MIN_CYCLES) begin
+      fail($sformatf("settings: a tile did not load its next block %0d cycles before the end of the current one", OVERLAP_MIN_CYCLES));
+    end
+    ready_mode = READY_HIGH;
   endtask
 
   // settings and pixel extremes
@@ -1115,7 +1284,92 @@ module dre_tb;
     ready_mode = READY_HIGH;
     wait_drained(30000);
     check_errors("after both rst_n pulses");
+
+    // register access raised well inside a long rst_n
+    $display("reset: THRESHOLD write %0d cycles into a reset of %0d cycles", LONG_RESET_REQUEST_CYCLES, LONG_RESET_CYCLES);
+    cfg_write(ADDR_THRESHOLD, 16'h0abc);
+    cfg_write(ADDR_STEP, 16'h0002);
+    access_in_long_reset(1'b1, ADDR_THRESHOLD, 16'h0133, data);
+    cfg_read_setting(ADDR_THRESHOLD, data);
+    if (data !== 16'h0133) begin
+      fail($sformatf("THRESHOLD reads %04h after a write raised inside rst_n, expected 0133", data));
+    end
+    cfg_expect(ADDR_STEP, 16'h0000, "STEP after a write raised inside rst_n");
+    cfg_expect(ADDR_ERRORS, 16'h0000, "ERRORS after a write raised inside rst_n");
+
+    $display("reset: THRESHOLD read %0d cycles into a reset of %0d cycles", LONG_RESET_REQUEST_CYCLES, LONG_RESET_CYCLES);
+    cfg_write(ADDR_STEP, 16'h0001);
+    access_in_long_reset(1'b0, ADDR_THRESHOLD, 16'h0000, data);
+    if (data !== 16'h0020) begin
+      fail($sformatf("THRESHOLD read raised inside rst_n returns %04h, expected the reset value 0020", data));
+    end
+    cfg_expect(ADDR_STEP, 16'h0000, "STEP after a read raised inside rst_n");
     $display("reset: %0d blocks checked", board.blocks_checked);
+  endtask
+
+  // Hold rst_n low with cfg_rst_n high and raise one access well inside the reset. cfg_ack
+  // changes only on cfg_clk, and xack cannot rise before rst_n does, so cfg_ack must still
+  // read 0 at the second cfg_clk edge after the release (and for a few clk cycles).
+  task automatic access_in_long_reset(input bit write, input logic [3:0] address, input logic [15:0] data, output logic [15:0] read_data);
+    realtime release_time;
+    bit released;
+    bit finished;
+    bit acknowledged;
+    released = 1'b0;
+    finished = 1'b0;
+    wait_input_idle(20000);
+    avoid_clk_edge();
+    rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    fork
+      begin
+        wait_cycles(LONG_RESET_CYCLES);
+        avoid_clk_edge();
+        rst_n = 1'b1;
+        release_time = $realtime;
+        released = 1'b1;
+      end
+      begin
+        wait_cycles(LONG_RESET_REQUEST_CYCLES);
+        cfg_access(write, address, data, read_data, acknowledged);
+        finished = 1'b1;
+      end
+      begin
+        int after;
+        after = 0;
+        while (after < ACK_HOLD_CLK_CYCLES && !finished) begin
+          @(posedge clk);
+          if (cfg_ack === 1'b1) begin
+            fail($sformatf("cfg_ack is 1 %0s (request raised inside the reset)", released ? "right after rst_n rose" : "while rst_n is low"));
+            break;
+          end
+          if (released) begin
+            after++;
+          end
+        end
+      end
+      begin
+        int after;
+        after = 0;
+        while (after < ACK_HOLD_CFG_EDGES && !finished) begin
+          @(posedge cfg_clk);
+          if (cfg_ack === 1'b1) begin
+            if (released) begin
+              fail($sformatf("cfg_ack is 1 at cfg_clk edge %0d after rst_n rose (request raised inside the reset)", after + 1));
+            end else begin
+              fail("cfg_ack is 1 while rst_n is low (request raised inside the reset)");
+            end
+            break;
+          end
+          if (released) begin
+            after++;
+          end
+        end
+      end
+    join
+    if (acknowledged && released) begin
+      $display("reset: handshake done %0.1f ns after rst_n rose", $realtime - release_time);
+    end
   endtask
 
   // minimum resets from a random state and across one transfer
@@ -1142,6 +1396,29 @@ module dre_tb;
       fail($sformatf("reset kind %0d at cycle %0d of a write: THRESHOLD reads %04h, expected %04h or %04h", kind, offset, data, old_value, new_value));
     end
     final_value = data;
+  endtask
+
+  // read ID across a reset, after a read that left another value behind
+  task automatic sweep_read_step(input int kind, input int offset);
+    logic [15:0] data;
+    bit acknowledged;
+    cfg_expect(ADDR_GEOMETRY, GEOMETRY_VALUE, "GEOMETRY before a read across a reset");
+    fork
+      cfg_access(1'b0, ADDR_ID, '0, data, acknowledged);
+      begin
+        @(posedge cfg_clk);
+        repeat (offset) @(posedge cfg_clk);
+        cfg_cycle_offset();
+        case (kind)
+          0: core_reset_pulse(reset_min_ns);
+          1: cfg_reset_pulse(reset_min_ns);
+          default: both_reset_pulse(reset_min_ns);
+        endcase
+      end
+    join
+    if (acknowledged && data !== ID_VALUE) begin
+      fail($sformatf("reset kind %0d at cycle %0d of a read: ID reads %04h, expected %04h", kind, offset, data, ID_VALUE));
+    end
   endtask
 
   task automatic test_minreset();
@@ -1224,6 +1501,15 @@ module dre_tb;
       end
     end
     $display("minreset: %0d reset positions checked", 3 * (transfer_cycles + 4));
+
+    // sweep every reset over every cycle of a read
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < transfer_cycles + 4; offset++) begin
+        sweep_read_step(kind, offset);
+      end
+    end
+    $display("minreset: %0d read reset positions checked", 3 * (transfer_cycles + 4));
 
     // the block must work normally afterwards
     cfg_write(ADDR_ERRORS, 16'h0000);

@@ -55,6 +55,11 @@ package dre_tb_board;
     longint window_end_cycle;
     longint window_beats;
 
+    // per-block record
+    settings_t accepted_settings [int];
+    int accepted_candidates [int];
+    int successor_overlap [int];
+
     // core reset
     int core_resets;
     bit ready_watch;
@@ -238,6 +243,8 @@ package dre_tb_board;
       if (block.candidates > 1) begin
         ambiguous_blocks++;
       end
+      accepted_settings[block.number] = block.settings[0];
+      accepted_candidates[block.number] = block.candidates;
       expected_queue[next_tile].push_back(block);
       next_tile = (next_tile + 1) % TILES;
       blocks_completed++;
@@ -333,6 +340,10 @@ package dre_tb_board;
       beats_checked++;
       block.next_beat++;
       if (block.next_beat == OUT_BEATS_PER_BLOCK) begin
+        // note how long the next block of this tile was already in bank 0
+        if (expected_queue[tile].size() > 1) begin
+          successor_overlap[block.number] = int'(cycle - expected_queue[tile][1].last_in_cycle);
+        end
         void'(expected_queue[tile].pop_front());
         blocks_checked++;
         if (int'(cycle - block.last_in_cycle) > tile_cycles_max) begin
