@@ -22,3 +22,5 @@ Records:
 - ``r01-tile-placement.rst``: first synthesis and placement of the tile.
 - ``r02-top-placement.rst``: first synthesis and placement of the top, and
   the choice of ``BLOCK_WIDTH``.
+- ``r03-verification.rst``: the testbench figures, the mutant survivors and
+  the tests they led to, and the CI checks seen to fail.
