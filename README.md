@@ -26,8 +26,9 @@ run yet.
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile WNS +0.1 ps, top WNS +23.4 ps, placed, ideal clocks | R01, R02 at 69d5690 |
 | Hold at FF | met | not run | |
-| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload` at 57beda2 |
-| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload` at 57beda2 |
+| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R03 at d52ef17 |
+| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R03 at d52ef17 |
+| Mutants caught | 85% of 30, 70% of 20 in control | both bars met; one survivor at the top, three in the tile | R03 at d52ef17 |
 | Tile utilization at first placement | 52%, 2:3 | 53.8%, 93.2 x 62.1 um | R01 |
 | Channels between tiles | at most 12 um | 11.87 to 11.92 um | R02 |
 | SLVT share | at most 28% | 0.1% in the tile | R01 |
