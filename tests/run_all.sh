@@ -59,6 +59,14 @@ check floorplan_bad_pin fails floorplan_check pin
 check floorplan_bad_fence fails floorplan_check fence
 check floorplan_bad_chain fails floorplan_check chain
 
+# scan shift through every tile chain, and the same on a cut chain
+check scan_tile tests/scan_shift.sh dre_tile build/dre_tile/5_global.odb
+check scan_bad_chain fails env DAMAGE=chain SCAN_BUILD=build/tests/scan_bad tests/scan_shift.sh dre_tile build/dre_tile/5_global.odb
+
+# four-state reset simulation, and the same with a reset removed
+check reset_x tests/reset_x.sh
+check reset_x_bad_ack fails env DAMAGE=ack RESET_X_BUILD=build/tests/reset_x_bad tests/reset_x.sh
+
 # constraints and taps before routing
 check early_tile signoff run signoff/dre_tile.toml --early build/dre_tile/5_global.odb --out build/tests/early_tile -j "$threads"
 check synth_top make top-synth THREADS="$threads"
