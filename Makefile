@@ -6,7 +6,7 @@ include flow/common.mk
 
 .PHONY: help test
 help:
-	@echo "make test | tile-synth | tile-floorplan | tile-place | tile-views | ci-tile | clean-tile"
+	@echo "make test | tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-final | tile-views | ci-tile | clean-tile"
 
 # every check of CI, the tile flow through global placement among them
 test:
@@ -22,6 +22,9 @@ TILE_SDC := sdc/dre_tile_flow.sdc
 KIT_LIB_DIR := $(TILE_BUILD)/lib
 TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_LOGS := $(TILE_BUILD)/logs
+
+# views come from the final database; name place.odb for early ones
+TILE_VIEWS_DB ?= $(TILE_BUILD)/final.odb
 
 # settings that the tile's scripts read
 TILE_ENV = BUILD_DIR=$(TILE_BUILD) FLOW_DIR=$(TILE_FLOW) FLOW_SDC=$(TILE_SDC) \
@@ -50,8 +53,15 @@ $(TILE_STAMPS)/global: $(TILE_BUILD)/4_pdn.odb FORCE
 	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/global.tcl $(TILE_FLOW)/stitch.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
 $(TILE_STAMPS)/place: $(TILE_BUILD)/5_global.odb FORCE
 	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/place.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_FLOW)/picture.py $(TILE_SDC) $<
-$(TILE_STAMPS)/views: $(TILE_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/views.tcl sdc/dre_tile_views.sdc $<
+$(TILE_STAMPS)/cts: $(TILE_BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
+$(TILE_STAMPS)/route: $(TILE_BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/route.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
+$(TILE_STAMPS)/final: $(TILE_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/finish.tcl $(TILE_FLOW)/layout_picture.py $(TILE_SDC) $<
+$(TILE_STAMPS)/views: $(TILE_VIEWS_DB) FORCE
+	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/views.tcl sdc/dre_tile_views.sdc $< \
+	  $(wildcard $(basename $(TILE_VIEWS_DB)).spef)
 $(TILE_STAMPS)/ci: $(TILE_BUILD)/5_global.odb FORCE
 	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/checks.tcl sdc/dre_tile_func.sdc sdc/dre_tile_shift.sdc $(TILE_SDC) $<
 
@@ -75,10 +85,19 @@ $(TILE_BUILD)/5_global.odb: $(TILE_STAMPS)/global
 $(TILE_BUILD)/place.odb: $(TILE_STAMPS)/place
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE_LOGS)/6_place.log $(TILE_FLOW)/place.tcl
 
+$(TILE_BUILD)/cts.odb: $(TILE_STAMPS)/cts
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE_LOGS)/7_cts.log $(TILE_FLOW)/cts.tcl
+
+$(TILE_BUILD)/route.odb: $(TILE_STAMPS)/route
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE_LOGS)/8_route.log $(TILE_FLOW)/route.tcl
+
+$(TILE_BUILD)/final.odb: $(TILE_STAMPS)/final
+	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE_LOGS)/9_final.log $(TILE_FLOW)/finish.tcl
+
 $(TILE_BUILD)/views/dre_tile.lef: $(TILE_STAMPS)/views
 	@mkdir -p $(TILE_BUILD)/views
 	for corner in SS TT FF; do \
-	  CORNER=$$corner $(TILE_ENV) $(OPENROAD_RUN) -log $(TILE_LOGS)/7_views_$$corner.log $(TILE_FLOW)/views.tcl || exit 1; \
+	  CORNER=$$corner VIEWS_DB=$(TILE_VIEWS_DB) $(TILE_ENV) $(OPENROAD_RUN) -log $(TILE_LOGS)/10_views_$$corner.log $(TILE_FLOW)/views.tcl || exit 1; \
 	done
 
 TILE_CHECK_SDC := $(TILE_SDC) sdc/dre_tile_func.sdc sdc/dre_tile_shift.sdc
@@ -90,13 +109,16 @@ $(TILE_BUILD)/reports/ci_checks.txt: $(TILE_STAMPS)/ci
 	done
 	cat $(TILE_BUILD)/reports/ci_checks_*.txt > $@
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-global tile-place tile-views ci-tile clean-tile
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-global tile-place tile-cts tile-route tile-final tile-views ci-tile clean-tile
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-scan: $(TILE_BUILD)/3_scan.odb
 tile-pdn: $(TILE_BUILD)/4_pdn.odb
 tile-global: $(TILE_BUILD)/5_global.odb
 tile-place: $(TILE_BUILD)/place.odb
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-route: $(TILE_BUILD)/route.odb
+tile-final: $(TILE_BUILD)/final.odb
 tile-views: $(TILE_BUILD)/views/dre_tile.lef
 ci-tile: $(TILE_BUILD)/reports/ci_checks.txt
 

@@ -1,0 +1,71 @@
+# Tile routing
+source $::env(FLOW_DIR)/corners.tcl
+
+read_db $build/cts.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+tile_read_sdc $::env(FLOW_SDC)
+tile_dont_use
+source $::env(FLOW_DIR)/route_layers.tcl
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set results {}
+
+# Route globally and stop on any overflow, because the detailed router takes
+# hours on a congested tile and ends with shorts all the same.
+proc route_globally {stage args} {
+  global reports
+  set messages ""
+  set failed [catch {tee -variable messages [list global_route -verbose -congestion_report_file $reports/${stage}_congestion.rpt {*}$args]}]
+  set overflow unknown
+  regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow
+  puts "route: $stage global routing overflow $overflow"
+  if {$failed || $overflow ne "0"} {
+    error "route: $stage global routing overflows ($overflow), see $reports/${stage}_congestion.rpt"
+  }
+  return $overflow
+}
+set start [clock seconds]
+set_global_routing_layer_adjustment M2-M6 0.25
+pin_access
+set overflow [route_globally global]
+lappend results "global_route_overflow $overflow"
+puts "route: global routing took [expr {[clock seconds] - $start}] s"
+
+# time the tree and the data on the global routes
+estimate_parasitics -global_routing
+lappend results {*}[lmap line [report_corners "route: global"] { string cat global_ $line }]
+report_latency route $reports/route_latency_global.txt
+
+# Repair what the routes cost, with the same hold margin as after the tree,
+# then legalize and route again. The incremental router stopped here once
+# with GRT-0228 (an edge usage of 65535), so the whole tile is routed anew.
+set start [clock seconds]
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -repair_tns 100
+join_fence $block
+detailed_placement
+check_placement -verbose
+route_globally repair
+estimate_parasitics -global_routing
+lappend results {*}[lmap line [report_corners "route: repaired"] { string cat repaired_ $line }]
+puts "route: repair took [expr {[clock seconds] - $start}] s"
+
+# route in detail
+set start [clock seconds]
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+lappend results "router_violations $violations"
+puts "route: detailed routing took [expr {[clock seconds] - $start}] s, $violations violations"
+
+# ASAP7 has no antenna rules, so this is expected to find nothing
+check_antennas -report_file $reports/route_antennas.txt
+
+set report [open $reports/route.txt w]
+puts $report [join $results \n]
+close $report
+
+write_db $build/route.odb
