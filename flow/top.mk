@@ -1,4 +1,4 @@
-# Top level: synthesis, floorplan, power grid and placement of dre
+# Top level of dre: synthesis to the final layout
 
 TOP_BUILD ?= build/dre
 TOP_FLOW := flow/top
@@ -15,12 +15,16 @@ TOP_RTL ?= rtl/dre_pkg.sv $(filter-out rtl/dre_pkg.sv,$(sort $(wildcard rtl/*.sv
 TOP_TILE_LEF ?= $(TILE_BUILD)/views/dre_tile.lef
 TOP_TILE_LIB ?= $(TILE_BUILD)/views/dre_tile_ss.lib
 
+# its FF view for hold after placement, and its layout for the stream
+TOP_TILE_FAST_LIB ?= $(dir $(TOP_TILE_LIB))dre_tile_ff.lib
+TOP_TILE_GDS ?= $(TILE_BUILD)/final.gds
+
 # OpenROAD runs on four pinned cores
 TOP_THREADS ?= 4
 TOP_CPUS ?= 4-7
 TOP_OPENROAD = QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-export TOP_BUILD TOP_SDC TOP_THREADS TOP_PERIOD_PS TOP_TILE_LEF TOP_TILE_LIB TOP_RTL
+export TOP_BUILD TOP_SDC TOP_THREADS TOP_PERIOD_PS TOP_TILE_LEF TOP_TILE_LIB TOP_TILE_FAST_LIB TOP_TILE_GDS TOP_RTL
 
 # stage stamps: checksums of scripts, constraints, RTL and the stage before
 $(TOP_STAMPS)/synth: FORCE
@@ -32,6 +36,14 @@ $(TOP_STAMPS)/pdn: $(TOP_BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/pdn.tcl $<
 $(TOP_STAMPS)/place: $(TOP_BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_SDC) $<
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) \
+	  $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $<
+$(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $<
+$(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb FORCE
+	@STAMP_VARS="tile_gds $(wildcard $(TOP_TILE_GDS))" $(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/finish.tcl \
+	  $(TOP_SDC) $(wildcard $(TOP_TILE_GDS)) $<
 
 # stages
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
@@ -48,11 +60,23 @@ $(TOP_BUILD)/pdn.odb: $(TOP_STAMPS)/pdn
 $(TOP_BUILD)/place.odb: $(TOP_STAMPS)/place
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/4_place.log $(TOP_FLOW)/place.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place clean-top
+$(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/5_cts.log $(TOP_FLOW)/cts.tcl
+
+$(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/6_route.log $(TOP_FLOW)/route.tcl
+
+$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/7_final.log $(TOP_FLOW)/finish.tcl
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final clean-top
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
 
 clean-top:
 	rm -rf $(TOP_BUILD)

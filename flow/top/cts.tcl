@@ -1,0 +1,350 @@
+# Top-level clock tree and timing repair
+
+source [file dirname [info script]]/corners.tcl
+read_db $build/place.odb
+source $platform/setRC.tcl
+top_dont_use
+source [file dirname [info script]]/route_layers.tcl
+top_read_sdc $::env(TOP_SDC)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set stage_start [clock seconds]
+
+# Estimate the tree's wires with M5, since the platform's clock wire is set
+# at 51 ohm/um and the tree is routed on M4 to M7 (M5 has 19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# Take the SRAM and tile clock pins off the clock net. The tree builder
+# would put them on one macro tree with the clock gates and clock them far
+# from the top registers. They are hung on the register tree once it is
+# built, each on a tap chosen for its planned arrival.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk"} {
+    error "cts: [$inst getName]/clk is not on clk"
+  }
+  $iterm disconnect
+  lappend macro_clock_pins $iterm
+}
+puts "cts: [llength $macro_clock_pins] SRAM and tile clock pins taken off clk"
+
+# Build the register tree on LVT buffers. Without insertion delays the
+# clock gates are plain sinks, and they are moved to earlier taps below.
+set start [clock seconds]
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L
+puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
+# legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Read the SDC again with the tree in place, so that the port budgets count
+# from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+top_read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# List the register tree's nets with the SS arrival at their driver and its
+# place. Nets below a clock gate and the branches hung here are left out, so
+# that a tap is never gated.
+proc register_taps {block micron} {
+  sta::worst_slack_cmd max
+  set taps {}
+  set pending [list [$block findNet clk]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set out_net [$output getNet]
+      if {$out_net eq "NULL" || [regexp {^clk_(sram|tile)_} [$out_net getName]]} continue
+      lappend pending $out_net
+      set arrival [clock_arrival [get_pins [$inst getName]/Y] ss]
+      if {$arrival eq ""} continue
+      lassign [$output getAvgXY] found x y
+      dict set taps [$out_net getName] [list $arrival [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    }
+  }
+  return $taps
+}
+
+# Pick the tap within the radius whose arrival, plus the branch wire, is
+# nearest the wanted one. The wire is taken as 0.1 ps/um plus 0.002 ps/um2,
+# a fit of M5 behind a BUFx8 at SS.
+proc branch_delay {distance} {
+  return [expr {0.1 * $distance + 0.002 * $distance * $distance}]
+}
+
+proc nearest_tap {taps x y wanted radius} {
+  set best ""
+  set best_cost 1e9
+  dict for {name tap} $taps {
+    lassign $tap arrival tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $radius} continue
+    set cost [expr {abs($arrival + [branch_delay $distance] - $wanted)}]
+    if {$cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tap within $radius um of $x $y"
+  }
+  return $best
+}
+
+proc pin_location {iterm micron} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+}
+
+# Drive a macro clock pin from a tap through a new BUFx8 at the location.
+proc hang_buffer {block micron iterm tap buffer_name net_name location} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $buffer_name]
+  $buffer setLocation [expr {round([lindex $location 0] * $micron)}] [expr {round([lindex $location 1] * $micron)}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block $net_name]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $tap]
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+}
+
+# Move each hung pin (or its buffer) to another tap where the pin lands
+# more than 6 ps from its target, shifting the wanted arrival by the error.
+# With follow, the buffer moves to the driver of its new tap. Return the
+# number of moves.
+proc refine_taps {block micron taps hangers radius {follow 0}} {
+  sta::worst_slack_cmd max
+  set moved 0
+  foreach {pin_name input_name target} $hangers {
+    set error [expr {[clock_arrival [get_pins $pin_name] ss] - $target}]
+    if {abs($error) <= 6.0} continue
+    lassign [split $input_name /] inst_name term_name
+    set inst [$block findInst $inst_name]
+    set input [$inst findITerm $term_name]
+    set tap [[$input getNet] getName]
+    lassign [split $pin_name /] sink_name sink_term
+    lassign [pin_location [[$block findInst $sink_name] findITerm $sink_term] $micron] x y
+    lassign [dict get $taps $tap] arrival tap_x tap_y
+    set old_cost [expr {$arrival + [branch_delay [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
+    set new_tap [nearest_tap $taps $x $y [expr {$old_cost - $error}] $radius]
+    lassign [dict get $taps $new_tap] new_arrival new_x new_y
+    set expected [expr {$error + $new_arrival + [branch_delay [expr {abs($new_x - $x) + abs($new_y - $y)}]] - $old_cost}]
+    if {$new_tap eq $tap || abs($expected) > abs($error) - 2.0} continue
+    $input disconnect
+    $input connect [$block findNet $new_tap]
+    if {$follow} {
+      $inst setLocation [expr {round($new_x * $micron)}] [expr {round(($new_y + 1.0) * $micron)}]
+    }
+    incr moved
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $moved
+}
+
+# Move the clock gates to earlier taps. Each gate's clock pin must lead the
+# mean arrival of the ungated registers by the delay of the gate and the
+# tree below it.
+sta::worst_slack_cmd max
+set gated {}
+set ungated {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set time [clock_arrival [get_pins [$inst getName]/CLK] ss]
+  if {$time eq ""} continue
+
+  # walk up the buffers to a clock gate or the root
+  set driver [[$clock_pin getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend gated [[$driver getInst] getName] $time
+  } else {
+    lappend ungated $time
+  }
+}
+set ungated_mean [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+puts [format "cts: %d ungated registers at %.1f ps mean (SS)" [llength $ungated] $ungated_mean]
+set taps [register_taps $block $micron]
+puts "cts: [dict size $taps] register tree nets can serve as taps"
+set targets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gate_name [$inst getName]
+  set times [dict get $gated $gate_name]
+  set branch [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival [get_pins $gate_name/CLK] ss]}]
+  dict set targets $gate_name [expr {$ungated_mean - $branch}]
+}
+set hangers {}
+dict for {gate_name target} $targets {
+  set clock_pin [[$block findInst $gate_name] findITerm CLK]
+  set tap [nearest_tap $taps {*}[pin_location $clock_pin $micron] $target 100]
+  $clock_pin disconnect
+  $clock_pin connect [$block findNet $tap]
+  lappend hangers $gate_name/CLK $gate_name/CLK $target
+}
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 2} {incr pass} {
+  puts "cts: pass $pass moved [refine_taps $block $micron $taps $hangers 100] clock gates"
+}
+sta::worst_slack_cmd max
+set errors {}
+foreach {pin_name input_name target} $hangers {
+  lappend errors [expr {[clock_arrival [get_pins $pin_name] ss] - $target}]
+}
+set errors [lsort -real $errors]
+puts [format "cts: clock gates off their targets by %.1f to %.1f ps" [lindex $errors 0] [lindex $errors end]]
+
+# Hang each tile on the register tree through a buffer of its own. A tile
+# pin must see the clock ahead of the mean arrival at the top registers by
+# the tile's own insertion. The buffer sits at the driver of its tap, so
+# that the long branch loads only the buffer and the tree above keeps its
+# timing.
+set register_mean [mean_clock_arrival clk ss]
+set tile_delay [tile_insertion $::env(TOP_TILE_LIB)]
+puts [format "cts: top registers at %.1f ps mean (SS), tile insertion %.1f ps" $register_mean $tile_delay]
+set taps [register_taps $block $micron]
+set buffer_delay 25.0
+set tile_hangers {}
+set sram_hangers {}
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne "dre_tile"} continue
+  set target [expr {$register_mean - $tile_delay}]
+  set index tile_[regsub {^u_tile_} $name {}]
+  lassign [pin_location $iterm $micron] x y
+  set tap [nearest_tap $taps $x $y [expr {$target - $buffer_delay}] 120]
+  lassign [dict get $taps $tap] arrival tap_x tap_y
+  set location [list $tap_x [expr {$tap_y + 1.0}]]
+  hang_buffer $block $micron $iterm $tap clkbuf_$index clk_$index $location
+  lappend tile_hangers $name/clk clkbuf_$index/A $target
+}
+
+# Hang each SRAM through a buffer beside its clock pin on a tap close by.
+# Its pin must see the clock 60 ps ahead of the registers that drive its
+# inputs, which gives every SRAM input its 50 ps of hold from the
+# register-to-SRAM cycle in place of hold buffers. The short branch keeps
+# that lead at the fast corner too.
+set sram_lead 60.0
+sta::worst_slack_cmd max
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set index sram_[regsub {^u_sram_(\d+)\..*} $name {\1}]
+
+  # average the clock of the registers in front of the inputs
+  set times {}
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getMTerm] getName] eq "clk"} continue
+    set driver [[$input getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} continue
+    set time [clock_arrival [get_pins [[$driver getInst] getName]/CLK] ss]
+    if {$time ne ""} { lappend times $time }
+  }
+  set front [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : $register_mean}]
+  set target [expr {$front - $sram_lead}]
+
+  # place the buffer 2 um off the macro edge that holds the pin
+  lassign [pin_location $iterm $micron] x y
+  set box [$inst getBBox]
+  set edges [list [expr {$x - [$box xMin] / $micron}] -2 0 [expr {[$box xMax] / $micron - $x}] 2 0 \
+                  [expr {$y - [$box yMin] / $micron}] 0 -2 [expr {[$box yMax] / $micron - $y}] 0 2]
+  set nearest [lrange [lsort -real -index 0 -stride 3 $edges] 0 2]
+  set location [list [expr {$x + [lindex $nearest 1]}] [expr {$y + [lindex $nearest 2]}]]
+  set tap [nearest_tap $taps {*}$location [expr {$target - $buffer_delay}] 60]
+  hang_buffer $block $micron $iterm $tap clkbuf_$index clk_$index $location
+  lappend sram_hangers $name/clk clkbuf_$index/A $target
+}
+detailed_placement
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+  puts "cts: pass $pass moved [refine_taps $block $micron $taps $tile_hangers 120 1] tile buffers"
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  puts "cts: pass $pass moved [refine_taps $block $micron $taps $sram_hangers 60] SRAM buffers"
+}
+set hangers [concat $tile_hangers $sram_hangers]
+sta::worst_slack_cmd max
+foreach {pin_name input_name target} $hangers {
+  puts [format "cts: %s at %.1f ps, target %.1f ps" $pin_name [clock_arrival [get_pins $pin_name] ss] $target]
+}
+
+# record the arrivals from the tree
+set tile_delays [dict create ss [tile_insertion $::env(TOP_TILE_LIB)] ff [tile_insertion $::env(TOP_TILE_FAST_LIB)]]
+report_arrivals cts $reports/cts_arrivals_tree.txt $tile_delays
+report_corners "cts: before repair"
+puts "cts: tree stage took [expr {[clock seconds] - $stage_start}] s"
+
+# repair slew, capacitance and setup at SS
+set start [clock seconds]
+repair_design
+repair_timing -setup -repair_tns 100
+report_corners "cts: after setup repair"
+puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
+
+# Repair hold at both corners with a small margin for the routed wires. A
+# repair that runs out of buffers leaves the rest for the routed repair.
+set start [clock seconds]
+if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 30} message]} {
+  puts "cts: hold repair stopped: $message"
+}
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+report_corners "cts: after hold repair"
+puts "cts: hold repair took [expr {[clock seconds] - $start}] s, $hold_buffers hold buffers"
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+set results [report_corners "cts: legalized"]
+lappend results {*}[report_arrivals cts $reports/cts_arrivals.txt $tile_delays]
+
+# count cells and the tree
+set cells 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  if {[regexp {^clk(buf|load)} [$inst getName]]} { incr clock_buffers }
+}
+lappend results "placed_cells $cells" "clock_tree_cells $clock_buffers" "hold_buffers $hold_buffers" \
+  "run_time_s [expr {[clock seconds] - $stage_start}]"
+
+report_clock_skew -setup -digits 1 > $reports/cts_skew.txt
+report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+set report [open $reports/cts.txt w]
+puts $report [join $results \n]
+close $report
+puts "cts: [join $results {, }]"
+
+write_db $build/cts.odb

@@ -1,0 +1,86 @@
+# Top-level routing
+
+source [file dirname [info script]]/corners.tcl
+read_db $build/cts.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+top_dont_use
+source [file dirname [info script]]/route_layers.tcl
+set ::clock_tree_built 1
+top_read_sdc $::env(TOP_SDC)
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+set results {}
+
+# Route globally and stop on any overflow, because the detailed router takes
+# hours on a congested top and ends with shorts all the same.
+proc route_globally {stage args} {
+  global reports
+  set messages ""
+  set failed [catch {tee -variable messages [list global_route -verbose -congestion_report_file $reports/${stage}_congestion.rpt {*}$args]}]
+  set overflow unknown
+  regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow
+  puts "route: $stage global routing overflow $overflow"
+  if {$failed || $overflow ne "0"} {
+    error "route: $stage global routing overflows ($overflow), see $reports/${stage}_congestion.rpt"
+  }
+  return $overflow
+}
+
+# route globally
+set start [clock seconds]
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+set overflow [route_globally route_global]
+lappend results "global_route_overflow $overflow"
+puts "route: global routing took [expr {[clock seconds] - $start}] s"
+
+# time the tree and the data on the global routes
+estimate_parasitics -global_routing
+set tile_delays [dict create ss [tile_insertion $::env(TOP_TILE_LIB)] ff [tile_insertion $::env(TOP_TILE_FAST_LIB)]]
+lappend results {*}[report_corners "route: global"]
+report_arrivals route $reports/route_arrivals_global.txt $tile_delays
+
+# Repair what the routes cost, with the same hold margin as after the tree,
+# then legalize and route the nets that moved again.
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 30} message]} {
+  puts "route: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+route_globally route_repair -end_incremental
+estimate_parasitics -global_routing
+lappend results {*}[report_corners "route: repaired"]
+puts "route: repair took [expr {[clock seconds] - $start}] s"
+
+# route in detail
+set start [clock seconds]
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+lappend results "router_violations $violations"
+puts "route: detailed routing took [expr {[clock seconds] - $start}] s, $violations violations"
+
+# count the hold buffers after both repairs
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+lappend results "hold_buffers $hold_buffers" "run_time_s [expr {[clock seconds] - $stage_start}]"
+
+set report [open $reports/route.txt w]
+puts $report [join $results \n]
+close $report
+puts "route: [join $results {, }]"
+
+write_db $build/route.odb
+
+# Draw the routed top without the supply nets, which would cover the
+# signal wires at this scale.
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/route.png
