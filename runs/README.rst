@@ -18,6 +18,8 @@ R02    ``dre``       69d5690     detailed placement   +23.4   0       not run   
                                                                                           run    453.5 x 231.4 um
 R04    ``dre_tile``  6d0e9a5     GDS, views           +24.9   0       +4.9 FF   0         0      19,771 cells, 3,289 um2,
                                                                                                  60.3% utilization
+R05    ``dre``       36f66ca     clock tree           +1.7    0       +0.8 FF   not run   not    20,559 own cells, 3,316
+                                                                                          run    hold buffers by global route
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -27,5 +29,7 @@ Records:
   the choice of ``BLOCK_WIDTH``.
 - ``r04-tile-route.rst``: the tile's clock tree, routing and GDS, and its
   first sign-off timing.
+- ``r05-top-clock-tree.rst``: the top's first clock tree, which misses its
+  balance.
 - ``r03-verification.rst``: the testbench figures, the mutant survivors and
   the tests they led to, and the CI checks seen to fail.

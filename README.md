@@ -20,13 +20,15 @@ records are in [runs/](runs/README.rst).
 
 The design is not signed off. The tile has been routed to GDS, and its
 sign-off timing, placement, routing and electrical checks pass (R04). The top
-has been carried through placement only. The full sign-off run has not been
+has a first clock tree that misses its balance (R05), and its routing has
+not completed. The full sign-off run has not been
 run at either level.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +24.9 ps routed (sign-off); top WNS +23.4 ps placed, ideal clocks | R04 at 6d0e9a5, R02 at 69d5690 |
 | Tile clock tree | 200 ps insertion, 30 ps skew | 191 ps mean, 26.9 ps spread | R04 |
+| Top clock tree | balanced, SRAMs about 60 ps early | not met: 177 ps spread, SRAMs 32 ps early | R05 |
 | Hold at FF | met | tile +4.9 ps (sign-off, routed); top not run | R04 at 6d0e9a5 |
 | Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R03 at d52ef17 |
 | Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R03 at d52ef17 |
