@@ -21,8 +21,7 @@ records are in [runs/](runs/README.rst).
 The design is not signed off. The tile has been routed to GDS, and its
 sign-off timing, placement, routing and electrical checks pass (R04). The top
 has a first clock tree that misses its balance (R05), and its routing has
-not completed. The full sign-off run has not been
-run at either level.
+not completed. The full sign-off run has not been run at either level.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
