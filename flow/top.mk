@@ -19,9 +19,9 @@ TOP_TILE_LIB ?= $(TILE_BUILD)/views/dre_tile_ss.lib
 TOP_TILE_FAST_LIB ?= $(dir $(TOP_TILE_LIB))dre_tile_ff.lib
 TOP_TILE_GDS ?= $(TILE_BUILD)/final.gds
 
-# OpenROAD runs on four pinned cores
-TOP_THREADS ?= 4
-TOP_CPUS ?= 4-7
+# OpenROAD runs on eight pinned cores, a fixed count so that runs repeat
+TOP_THREADS ?= 8
+TOP_CPUS ?= 0-7
 TOP_OPENROAD = QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 export TOP_BUILD TOP_SDC TOP_THREADS TOP_PERIOD_PS TOP_TILE_LEF TOP_TILE_LIB TOP_TILE_FAST_LIB TOP_TILE_GDS TOP_RTL
@@ -35,7 +35,7 @@ $(TOP_STAMPS)/floorplan: $(TOP_BUILD)/1_synth.v $(TOP_TILE_LEF) FORCE
 $(TOP_STAMPS)/pdn: $(TOP_BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/pdn.tcl $<
 $(TOP_STAMPS)/place: $(TOP_BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_SDC) $<
+	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_SDC) $<
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) \
 	  $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $<

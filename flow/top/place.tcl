@@ -3,11 +3,21 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build/pdn.odb
 apply_design_settings
-read_sdc $::env(TOP_SDC)
 set reports $build/reports
+source [file dirname [info script]]/scan.tcl
+set block [ord::get_db_block]
+
+# Swap every flop for its scan twin ahead of placement, so that the placer
+# sees the scan flops' size. The SDC is read after the swap, because its
+# exceptions name the flops as instances.
+set scan_flops [top_swap_scan_flops $block]
+read_sdc $::env(TOP_SDC)
 
 # place globally, driven by timing
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# stitch the chains by the flops' global locations
+top_stitch_chains $block $reports/scan_chains.txt
 
 # Give every constant input its own tie cell beside it. Synthesis leaves one
 # per constant, which drives the tiles' unstitched scan inputs across the die.
@@ -40,7 +50,6 @@ report_cell_usage -file $reports/place_cells.txt
 
 # Count the placed cells without taps and measure their share of the rows,
 # which leave out the macros and their halos.
-set block [ord::get_db_block]
 set cells 0
 set cell_area 0
 foreach inst [$block getInsts] {
@@ -58,6 +67,7 @@ set summary [list \
   [format "worst_slack_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
   [format "total_negative_slack_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
   "placed_cells $cells" \
+  "scan_flops $scan_flops" \
   [format "row_utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]]
 set file [open $reports/place_summary.txt w]
 puts $file [join $summary \n]
