@@ -70,6 +70,13 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[16]}]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
+# scan_en reaches the cfg_clk registers too, which have no common period
+# with clk. Bound its wire to one clk period, as at the other crossings.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
+# Skip hold there, which shift mode times with both clocks at 100 MHz.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
 # asynchronous resets
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
