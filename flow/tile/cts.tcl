@@ -63,8 +63,9 @@ repair_timing -setup -repair_tns 100
 report_corners "cts: after setup repair"
 
 # Repair hold at both corners with a margin, because hold in a block came
-# out 4 to 6 ps worse in flat timing than alone.
-repair_timing -hold -hold_margin 10 -repair_tns 100
+# out 4 to 6 ps worse in flat timing than alone. 10 ps left 4.9 ps at FF
+# after routing (R04).
+repair_timing -hold -hold_margin 15 -repair_tns 100 -max_buffer_percent 30
 report_corners "cts: after hold repair"
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 

@@ -44,7 +44,7 @@ report_latency route $reports/route_latency_global.txt
 set start [clock seconds]
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -repair_tns 100 -max_buffer_percent 30
 join_fence $block
 detailed_placement
 check_placement -verbose
