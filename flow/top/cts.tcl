@@ -209,31 +209,134 @@ foreach {pin_name input_name target} $hangers {
 set errors [lsort -real $errors]
 puts [format "cts: clock gates off their targets by %.1f to %.1f ps" [lindex $errors 0] [lindex $errors end]]
 
-# Hang each tile on the register tree through a buffer of its own. A tile
-# pin must see the clock ahead of the mean arrival at the top registers by
-# the tile's own insertion. The buffer sits at the driver of its tap, so
-# that the long branch loads only the buffer and the tree above keeps its
-# timing.
+# Drive each tile from the clock port through a chain of buffers of its
+# own. A tile pin must see the clock ahead of the mean arrival at the top
+# registers by the tile's own insertion. The register tree's root sits in
+# the middle of the die, 140 ps from the port, so its taps reach the outer
+# tiles too late. A chain runs up the west end zone, along the channel
+# between the tiles and the SRAMs and onto the pin, and its length sets the
+# arrival.
 set register_mean [mean_clock_arrival clk ss]
 set tile_delay [tile_insertion $::env(TOP_TILE_LIB)]
 puts [format "cts: top registers at %.1f ps mean (SS), tile insertion %.1f ps" $register_mean $tile_delay]
 set taps [register_taps $block $micron]
 set buffer_delay 25.0
-set tile_hangers {}
-set sram_hangers {}
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
+
+# the point at a fraction of a path of corner points
+proc path_point {points fraction} {
+  set length 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set left [expr {$fraction * $length}]
+  for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+    lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$left <= $step || $i + 5 >= [llength $points]} {
+      set t [expr {$step > 0 ? min(1.0, $left / $step) : 0.0}]
+      return [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]
+    }
+    set left [expr {$left - $step}]
+  }
+}
+
+# Build a chain of count BUFx12f from a net to a pin along a path. The
+# first buffer sits at the start and the last beside the pin.
+proc build_chain {block micron net iterm points count index} {
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  $iterm disconnect
+  for {set k 1} {$k <= $count} {incr k} {
+    lassign [path_point $points [expr {double($k - 1) / ($count - 1)}]] x y
+    set buffer [odb::dbInst_create $block $master clkchain_${index}_$k]
+    $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block [expr {$k == $count ? "clk_$index" : "clk_${index}_$k"}]]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+}
+
+proc destroy_chain {block index count} {
+  for {set k 1} {$k <= $count} {incr k} {
+    set buffer [$block findInst clkchain_${index}_$k]
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Start every chain from one buffer at the port, so that the port sees a
+# single extra load and the register tree keeps its arrivals.
+set chain_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkchain_root]
+$chain_root setLocation [expr {round(($port_x + 2.0) * $micron)}] [expr {round($port_y * $micron)}]
+$chain_root setPlacementStatus PLACED
+[$chain_root findITerm A] connect $port_net
+set chain_net [odb::dbNet_create $block clk_tile_root]
+$chain_net setSigType CLOCK
+[$chain_root findITerm Y] connect $chain_net
+
+set tile_target [expr {$register_mean - $tile_delay}]
+set tile_chains {}
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]
   set name [$inst getName]
   if {[[$inst getMaster] getName] ne "dre_tile"} continue
-  set target [expr {$register_mean - $tile_delay}]
   set index tile_[regsub {^u_tile_} $name {}]
   lassign [pin_location $iterm $micron] x y
-  set tap [nearest_tap $taps $x $y [expr {$target - $buffer_delay}] 120]
-  lassign [dict get $taps $tap] arrival tap_x tap_y
-  set location [list $tap_x [expr {$tap_y + 1.0}]]
-  hang_buffer $block $micron $iterm $tap clkbuf_$index clk_$index $location
-  lappend tile_hangers $name/clk clkbuf_$index/A $target
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set channel [expr {[$box yMax] / double($micron) + 3.0}]
+    set end_y [expr {$y + 2.0}]
+  } else {
+    set channel [expr {[$box yMin] / double($micron) - 3.0}]
+    set end_y [expr {$y - 2.0}]
+  }
+  set points [list [expr {$port_x + 4.0}] $port_y [expr {$port_x + 4.0}] $channel $x $channel $x $end_y]
+
+  # Keep stages at most 60 um apart, since a longer wire is slower than
+  # another buffer.
+  set shortest [expr {int(ceil((abs($channel - $port_y) + $x) / 60.0)) + 1}]
+  build_chain $block $micron $chain_net $iterm $points $shortest $index
+  dict set tile_chains $name [list $index $points $shortest $shortest]
 }
+detailed_placement
+estimate_parasitics -placement
+
+# Lengthen or shorten each chain by the measured error, a stage at a time.
+for {set pass 1} {$pass <= 5} {incr pass} {
+  sta::worst_slack_cmd max
+  set rebuilt 0
+  dict for {name chain} $tile_chains {
+    lassign $chain index points count shortest
+    set arrival [clock_arrival [get_pins $name/clk] ss]
+    set stage [expr {$arrival / $count}]
+    set change [expr {round(($tile_target - $arrival) / $stage)}]
+    set new_count [expr {max($shortest, $count + $change)}]
+    if {$new_count == $count} continue
+    set iterm [[$block findInst $name] findITerm clk]
+    destroy_chain $block $index $count
+    build_chain $block $micron $chain_net $iterm $points $new_count $index
+    dict set tile_chains $name [list $index $points $new_count $shortest]
+    incr rebuilt
+  }
+  puts "cts: pass $pass rebuilt $rebuilt tile chains"
+  if {!$rebuilt} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set tile_hangers {}
+dict for {name chain} $tile_chains {
+  lassign $chain index points count shortest
+  lappend tile_hangers $name/clk clkchain_${index}_1/A $tile_target
+  puts "cts: $name chain of $count buffers"
+}
+set sram_hangers {}
 
 # Hang each SRAM through a buffer beside its clock pin on a tap close by.
 # Its pin must see the clock 60 ps ahead of the registers that drive its
@@ -276,9 +379,6 @@ foreach iterm $macro_clock_pins {
 }
 detailed_placement
 estimate_parasitics -placement
-for {set pass 1} {$pass <= 4} {incr pass} {
-  puts "cts: pass $pass moved [refine_taps $block $micron $taps $tile_hangers 120 1] tile buffers"
-}
 for {set pass 1} {$pass <= 2} {incr pass} {
   puts "cts: pass $pass moved [refine_taps $block $micron $taps $sram_hangers 60] SRAM buffers"
 }
@@ -329,7 +429,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
   incr cells
-  if {[regexp {^clk(buf|load)} [$inst getName]]} { incr clock_buffers }
+  if {[regexp {^clk(buf|load|chain)} [$inst getName]]} { incr clock_buffers }
 }
 lappend results "placed_cells $cells" "clock_tree_cells $clock_buffers" "hold_buffers $hold_buffers" \
   "run_time_s [expr {[clock seconds] - $stage_start}]"
