@@ -46,9 +46,9 @@ check model python3 -m pytest -q tests/test_model.py
 # locked limits
 check lock signoff lock
 
-# function at both levels, on the RTL
-check signoff_tile signoff run signoff/dre_tile.toml --only lock,design,bench,mutants --out build/tests/signoff_tile -j "$threads"
-check signoff_top signoff run signoff/dre.toml --only lock,design,bench,mutants --out build/tests/signoff_top -j "$threads"
+# function and coverage at both levels, on the RTL
+check signoff_tile signoff run signoff/dre_tile.toml --only lock,design,bench,coverage,mutants --out build/tests/signoff_tile -j "$threads"
+check signoff_top signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants --out build/tests/signoff_top -j "$threads"
 
 # tile flow through global placement, with its own checks
 check flow_tile make ci-tile THREADS="$threads"
