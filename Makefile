@@ -128,3 +128,7 @@ clean-tile:
 # Top flow
 
 include flow/top.mk
+
+# Own reports on the final databases
+
+include flow/reports/layout.mk
