@@ -388,6 +388,73 @@ foreach {pin_name input_name target} $hangers {
   puts [format "cts: %s at %.1f ps, target %.1f ps" $pin_name [clock_arrival [get_pins $pin_name] ss] $target]
 }
 
+# Move the registers on port paths to taps near the mean arrival, since the
+# port budgets count from that mean and sign-off wants them close to it.
+# Registers behind a clock gate stay where they are.
+proc ungated {block inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} { return 0 }
+    if {![string match BUF* [$master getName]]} break
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return 1
+}
+
+set functional_inputs [get_ports {in_* out_ready}]
+set functional_outputs [get_ports {in_ready out_valid out_first out_last out_data* out_tile*}]
+set port_registers {}
+set port_pins {}
+foreach path [find_timing_paths -from $functional_inputs -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to $functional_outputs -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $path startpoint]
+}
+foreach pin $port_pins {
+  set cell [get_cells -of_objects $pin]
+  if {$cell eq ""} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict set port_registers [$inst getName] $inst
+}
+sta::worst_slack_cmd max
+set register_mean [mean_clock_arrival clk ss]
+set taps [register_taps $block $micron]
+set port_hangers {}
+set gated_ports 0
+dict for {name inst} $port_registers {
+  if {![ungated $block $inst]} {
+    incr gated_ports
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set tap [nearest_tap $taps {*}[pin_location $clock_pin $micron] $register_mean 60]
+  if {$tap ne [[$clock_pin getNet] getName]} {
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $tap]
+  }
+  lappend port_hangers $name/CLK $name/CLK $register_mean
+}
+detailed_placement
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 2} {incr pass} {
+  puts "cts: pass $pass moved [refine_taps $block $micron $taps $port_hangers 60] port registers"
+}
+sta::worst_slack_cmd max
+set errors {}
+foreach {pin_name input_name target} $port_hangers {
+  set arrival [clock_arrival [get_pins $pin_name] ss]
+  if {$arrival eq ""} {
+    error "cts: no clk arrival at $pin_name"
+  }
+  lappend errors [expr {$arrival - $target}]
+}
+set errors [lsort -real $errors]
+puts [format "cts: %d port registers off the mean by %.1f to %.1f ps, %d behind clock gates left" \
+  [expr {[llength $port_hangers] / 3}] [lindex $errors 0] [lindex $errors end] $gated_ports]
+
 # record the arrivals from the tree
 set tile_delays [dict create ss [tile_insertion $::env(TOP_TILE_LIB)] ff [tile_insertion $::env(TOP_TILE_FAST_LIB)]]
 report_arrivals cts $reports/cts_arrivals_tree.txt $tile_delays
