@@ -6,7 +6,7 @@ include flow/common.mk
 
 .PHONY: help test
 help:
-	@echo "make test | tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-final | tile-views | ci-tile | clean-tile"
+	@echo "make test | signoff | tile-synth ... tile-views | top-synth ... top-final | reports-layout | reports-timing | reports-flat"
 
 # every check of CI, the tile flow through global placement among them
 test:
@@ -132,3 +132,10 @@ include flow/top.mk
 # Own reports on the final databases
 
 include flow/reports/layout.mk
+include flow/reports/timing.mk
+include flow/reports/flat.mk
+
+# Both levels to GDS, the sign-off command at each and the own checks
+.PHONY: signoff
+signoff: tile-views top-final
+	THREADS=$(THREADS) bash flow/signoff.sh

@@ -41,7 +41,9 @@ $(TOP_STAMPS)/cts: $(TOP_BUILD)/place.odb FORCE
 	  $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $<
 $(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $<
-$(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb FORCE
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $<
+$(TOP_STAMPS)/final: $(TOP_BUILD)/eco.odb FORCE
 	@STAMP_VARS="tile_gds $(wildcard $(TOP_TILE_GDS))" $(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/finish.tcl \
 	  $(TOP_SDC) $(wildcard $(TOP_TILE_GDS)) $<
 
@@ -66,16 +68,20 @@ $(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts
 $(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/6_route.log $(TOP_FLOW)/route.tcl
 
-$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
-	$(TOP_OPENROAD) -log $(TOP_LOGS)/7_final.log $(TOP_FLOW)/finish.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/7_eco.log $(TOP_FLOW)/eco.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final clean-top
+$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/8_final.log $(TOP_FLOW)/finish.tcl
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final clean-top
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 
 clean-top:

@@ -1,7 +1,7 @@
 # Top-level fill, final database and streams
 
 source [file dirname [info script]]/corners.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,82 @@
+# Top-level timing ECO on the routed database
+
+source [file dirname [info script]]/corners.tcl
+read_db $build/route.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+top_dont_use
+source [file dirname [info script]]/route_layers.tcl
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+set results {}
+
+# time the routed top on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_before.spef
+}
+set ::clock_tree_built 1
+top_read_sdc $::env(TOP_SDC)
+lappend results {*}[report_corners "eco: extracted"]
+
+# note every cell's place, to find the nets that the repair touches
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Repair setup at SS and then hold at both corners. The hold margin covers
+# the difference between this extraction and sign-off's.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 10} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net on a new, moved or resized cell, so that the
+# router connects them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+lappend results "eco_nets_rerouted [dict size $touched]"
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# route in detail
+set start [clock seconds]
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+lappend results "router_violations $violations"
+puts "eco: detailed routing took [expr {[clock seconds] - $start}] s, $violations violations"
+
+# count the hold buffers after the repair
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+lappend results "hold_buffers $hold_buffers" "run_time_s [expr {[clock seconds] - $stage_start}]"
+
+set report [open $reports/eco.txt w]
+puts $report [join $results \n]
+close $report
+puts "eco: [join $results {, }]"
+
+write_db $build/eco.odb
