@@ -291,7 +291,7 @@ Scan and clock gating
 
 Every functional flip-flop is scanned. The flow swaps the flops for ``SDFHx*`` scan flops and stitches the chains by location, because the stock DFT commands do not serve ASAP7. The RTL has the scan ports, but leaves ``scan_in`` unread and ties ``scan_out`` to 0.
 
-Each tile has four chains of about 925 flops. The top has 17 chains. Chains 0 to 15 each join two tile chains and append top ``clk`` flops by location, split evenly over the 16 chains. Chain 16 holds the ``cfg_clk`` flops alone, so that no chain mixes the two clocks.
+Each tile has four chains of 1,096 to 1,098 flops. The top has 17 chains. Chains 0 to 15 each run through two chains of one tile and through a strip of top ``clk`` flops under that tile's column, about 408 of them, half ahead of the tile and half after it, so that no scan port drives a tile pin across the die. Chain 16 holds the 40 ``cfg_clk`` flops alone, so that no chain mixes the two clocks. Every stage inverts, because ``SDFH`` has only ``QN``, and no chain ends on a synchronizer's first stage.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dre_clock_gate``, with the test enable (``SE``) on ``scan_en``. OpenSTA passes no clock through an ICG whose test enable is held at 1. ``scan_en`` is therefore left free in the flow's SDC and in the shift sign-off mode (DR-6, DR-9), so that every scan flop, the register file included, is clocked and its scan path is timed and repaired for hold. Only the functional sign-off mode sets ``scan_en`` to 0 by case analysis.
 
