@@ -471,7 +471,7 @@ puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
 # Repair hold at both corners with a small margin for the routed wires. A
 # repair that runs out of buffers leaves the rest for the routed repair.
 set start [clock seconds]
-if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 30} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 30} message]} {
   puts "cts: hold repair stopped: $message"
 }
 set hold_buffers 0

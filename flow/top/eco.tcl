@@ -10,12 +10,10 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 set results {}
 
-# time the routed top on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
+# Time the routed top on the route stage's extraction. Extracting in this
+# session left a block on which the detailed router crashed (exit 139).
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco_before.spef
+  read_spef -corner $corner $build/route.spef
 }
 set ::clock_tree_built 1
 top_read_sdc $::env(TOP_SDC)

@@ -19,6 +19,10 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # stitch the chains by the flops' global locations
 top_stitch_chains $block $reports/scan_chains.txt
 
+# Put a buffer between every data port and the logic, which sign-off asks
+# for at each port that switches.
+buffer_ports -inputs -outputs
+
 # Give every constant input its own tie cell beside it. Synthesis leaves one
 # per constant, which drives the tiles' unstitched scan inputs across the die.
 repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]

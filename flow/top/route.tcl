@@ -45,9 +45,9 @@ report_arrivals route $reports/route_arrivals_global.txt $tile_delays
 # then legalize and route the nets that moved again.
 set start [clock seconds]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 30} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 30} message]} {
   puts "route: hold repair stopped: $message"
 }
 detailed_placement
@@ -78,6 +78,12 @@ close $report
 puts "route: [join $results {, }]"
 
 write_db $build/route.odb
+
+# Extract only after the database is written, because extraction drops the
+# router's patches. The ECO stage times the routed top on this SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
 
 # Draw the routed top without the supply nets, which would cover the
 # signal wires at this scale.
