@@ -2,7 +2,7 @@
 Hureaulite-DRE design review
 ============================
 
-Before design work started, the plan was read against the Hureaulite-DRE requirements by reviewers who had no part in it. Three readings worked concrete cases through it (ordinary operation, then limits, errors and mode changes, then budgets), recomputed its budgets and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes are part of the Hureaulite-DRE specification.
+Before design work started, the plan was checked against the Hureaulite-DRE requirements in three readings, which worked concrete cases through it (ordinary operation, then limits, errors and mode changes, then budgets), recomputed its budgets and kept only faults that a failing case could show. The plan was then fixed, and the fixes are part of the Hureaulite-DRE specification.
 
 Rows DR-9 to DR-12 were found later, by reading the fixed plan through further cases in the same way. All four held, and each changed the plan as shown. One finding was not accepted, and its row gives the reason.
 
