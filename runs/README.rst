@@ -4,10 +4,11 @@ Runs
 
 Each row is a run that decided something. Slacks are at the SS corner with
 5% OCV and 28 ps setup uncertainty, from the flow's own reports, except
-R04, whose slacks are the sign-off run's on extracted parasitics. Placement
-runs have ideal clocks, so hold is not repaired yet and overflow and DRC
-counts do not exist before global and detailed routing. Cells are counted
-as placed, without tap and end-cap cells.
+for R04 and the routed runs from R06 on, whose slacks are the sign-off
+run's on extracted parasitics. Placement runs have ideal clocks, so hold is
+not repaired yet and overflow and DRC counts do not exist before global and
+detailed routing. Cells are counted as placed, without tap and end-cap
+cells.
 
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 Run    Level         Commit      Stage reached        WNS ps  TNS ps  Hold ps   Overflow  DRC    Cells, area
@@ -20,6 +21,12 @@ R04    ``dre_tile``  6d0e9a5     GDS, views           +24.9   0       +4.9 FF   
                                                                                                  60.3% utilization
 R05    ``dre``       36f66ca     clock tree           +1.7    0       +0.8 FF   not run   not    20,559 own cells, 3,316
                                                                                           run    hold buffers by global route
+R06    ``dre``       f33a315     routed, trial        -30.3   -470    -10.5 FF  0         0      25,258 own cells, 7,378
+                                  sign-off                                                       hold buffers
+R07    ``dre_tile``  8de3e3c     GDS, views,          +16.7   0       +11.5 FF  0         0      21,071 cells, 3,384 um2,
+                                  SIGNOFF PASS                                                   62.5% utilization
+R08    ``dre``       dea24aa     GDS, full sign-off   -16.7   -202    +3.0 FF   0         0      27,613 own cells, 9,542
+                                                                                                 hold buffers, 3.94% drop
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -33,3 +40,17 @@ Records:
   balance.
 - ``r03-verification.rst``: the testbench figures, the mutant survivors and
   the tests they led to, and the CI checks seen to fail.
+- ``r06-top-route-trial.rst``: the top's scan chains, the tile clock chains,
+  the first routed top and its trial sign-off.
+- ``r07-tile-signoff.rst``: the tile rebuilt with M2 rails and signed off.
+- ``r08-top-signoff.rst``: the top to GDS, its full sign-off, the misses in
+  ``signoff/pending`` and the own checks on both final databases.
+- ``reports/``: the own reports on the final databases, each naming the
+  script and the database it was made from.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 69d5690, the RTL of every run from R01 to R08. A later change
+to ``rtl/`` needs a reason from a report, a review or a failing test, and
+names it in its commit message.
