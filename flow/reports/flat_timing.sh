@@ -87,47 +87,14 @@ for file in "$TILE_NETLIST" "$TILE_SPEF" "$TILE_FIGURES"; do
 done
 inputs="$TILE_NETLIST, $TILE_SPEF (on u_tile_0 to u_tile_7)"
 
-# Take the routed top when it exists. Before that, write a netlist from a
-# copy of the clock tree database and run without the top SPEF.
-if [[ -f $top_build/final.v ]]; then
-  export TOP_NETLIST=$top_build/final.v
-  export TOP_SPEF=$top_build/final.spef
-  export TOP_FIGURES=$top_build/reports/final.txt
-  for file in "$TOP_NETLIST" "$TOP_SPEF" "$TOP_FIGURES"; do
-    [[ -f $file ]] || fail "missing input $file"
-  done
-  inputs="$inputs, $TOP_NETLIST, $TOP_SPEF"
-else
-  database=$top_build/cts.odb
-  figures=$top_build/reports/cts.txt
-  [[ -f $database ]] || fail "missing input $top_build/final.v, and no $database to develop on"
-  [[ -f $figures ]] || fail "missing input $figures"
-
-  # copy the database with its figures, and check that no run replaced them meanwhile
-  before=$(stat -c %Y "$database" "$figures")
-  cp "$database" "$out/dre_cts.odb"
-  cp "$figures" "$out/dre_cts.txt"
-  [[ $(stat -c %Y "$database" "$figures") == "$before" ]] || fail "$database changed while it was copied"
-  echo "flat: development run on a copy of $database, without the top SPEF"
-  cat >"$out/write_netlist.tcl" <<'EOF'
-read_db $::env(FLAT_DB)
-set physical_only {}
-foreach name {TAPCELL FILLER FILLERxp5} {
-  foreach flavor {L SL R} {
-    lappend physical_only ${name}_ASAP7_75t_$flavor
-  }
-}
-write_verilog -remove_cells $physical_only $::env(FLAT_NETLIST)
-EOF
-  FLAT_DB=$out/dre_cts.odb FLAT_NETLIST=$out/dre_cts.v \
-    openroad -no_init -no_splash -threads "$threads" -exit "$out/write_netlist.tcl" >"$out/write_netlist.log" 2>&1 \
-    || { cat "$out/write_netlist.log"; fail "no netlist written from $database"; }
-  export TOP_NETLIST=$out/dre_cts.v
-  export TOP_SPEF=none
-  export TOP_FIGURES=$out/dre_cts.txt
-  inputs="$inputs, $database (netlist written by the script), $figures"
-  notes="Development run: the top netlist is written from $database after its clock tree, and no top SPEF is read, so every top wire is ideal."
-fi
+# the routed top
+export TOP_NETLIST=$top_build/final.v
+export TOP_SPEF=$top_build/final.spef
+export TOP_FIGURES=$top_build/reports/final.txt
+for file in "$TOP_NETLIST" "$TOP_SPEF" "$TOP_FIGURES"; do
+  [[ -f $file ]] || fail "missing input $file"
+done
+inputs="$inputs, $TOP_NETLIST, $TOP_SPEF"
 inputs="$inputs, $TILE_FIGURES, sdc/dre_MODE.sdc, sdc/dre_tile_MODE.sdc, $LIB_DIR (ASAP7 NLDM and fakeram_256x128.lib)"
 
 # Run one sta session of the script and record its time and memory.

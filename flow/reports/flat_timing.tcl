@@ -34,11 +34,6 @@ set list_file [setting FLAT_UNANNOTATED [file rootname $result_file]_unannotated
 set damage [setting DAMAGE]
 set session_start [clock milliseconds]
 
-# The top SPEF is left out with TOP_SPEF=none, for a top netlist written
-# before routing. The top's wires are then counted, not required.
-if {$top_spef eq "none"} {
-  set top_spef ""
-}
 if {$level eq "dre"} {
   set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
   set inputs [list $tile_netlist $tile_spef $top_netlist $top_spef $tile_figures $top_figures $tile_alone $sdc]
@@ -126,9 +121,7 @@ progress linked
 # Read the parasitics of both levels. DAMAGE=spef leaves out the last
 # tile's SPEF, which the annotation check below must catch.
 if {$level eq "dre"} {
-  if {$top_spef ne ""} {
-    read_spef $top_spef
-  }
+  read_spef $top_spef
   foreach tile $tiles {
     if {$damage eq "spef" && $tile eq [lindex $tiles end]} {
       puts "flat: DAMAGE=spef, $tile is left without parasitics"
@@ -188,9 +181,7 @@ proc on_driver_net {driver load} {
 # to extract (dummy clock loads, spare tie cells), so it is counted apart.
 # A load missing from a partly annotated net counts against the driver's
 # level when it sits on the driver's own net, and against the boundary when
-# it lies beyond a tile port, whose wires only the top SPEF holds. Without the top SPEF, the top's
-# drivers are counted without the load check, which would take minutes.
-set whole [expr {$level eq "dre_tile" || $top_spef ne ""}]
+# it lies beyond a tile port, whose wires only the top SPEF holds.
 set section ""
 set driver ""
 set unannotated [dict create]
@@ -200,7 +191,7 @@ foreach line [split [capture { report_parasitic_annotation -report_unannotated }
   } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
     set owner [level_of $name]
     set kind unannotated
-    if {($whole || $owner ne "top") && ![has_load $name]} {
+    if {![has_load $name]} {
       set kind no_load
     }
     dict lappend unannotated $owner $kind $name
@@ -227,12 +218,7 @@ foreach owner $owners {
   set label [expr {$level eq "dre" ? $owner : "dre_tile"}]
   result annotation_$label [format "drivers_unannotated %d loads_missing %d boundary_loads_missing %d drivers_without_load %d" \
     {*}[dict values $counts]]
-  set bare [expr {[dict get $counts unannotated] + [dict get $counts partial]}]
-  if {$whole} {
-    incr bare [dict get $counts boundary]
-  } elseif {$owner eq "top"} {
-    set bare 0
-  }
+  set bare [expr {[dict get $counts unannotated] + [dict get $counts partial] + [dict get $counts boundary]}]
   if {$bare} {
     lappend errors "$label has $bare nets without parasitics"
   }
