@@ -28,9 +28,9 @@ ECO, before its repair  -18.0 / -186     -6.6            -17.0
 Final, extracted        -16.3 / -195     +12.0           +2.8
 ======================  ===============  ==============  ===============
 
-Hold repair after the tree ran out of buffers at the 30% bound (RSZ-0064
-and the limit), because the clock gates in the collector sit on early taps
-and their registers clock up to 120 ps before their scan neighbours at FF.
+Hold repair after the tree stopped short of its margin (RSZ-0064) at -62.8
+ps at FF, because the clock gates in the collector sit on early taps and
+their registers clock up to 120 ps before their scan neighbours at FF.
 The repair after global routing and the ECO added the rest, 9,542 hold
 buffers in all. Global routing had no overflow. Detailed routing took 38
 minutes and the ECO's routing of 754 nets 29 minutes, both with no marker.
@@ -60,8 +60,10 @@ Sign-off
 
 The run with ``--record`` ended in SIGNOFF FAIL, with 24 checks passed and
 five failed, because ``signoff/pending`` did not exist yet when it started.
-Its figures are in ``runs/signoff.csv``. The misses, each now a row of
-``signoff/pending``:
+Its figures are in ``runs/signoff.csv``. A second full run with the pending
+rows ended in SIGNOFF OPEN: 25 checks passed (its figures within 2% of the
+record), and equiv, rtl, ir, slack and clocks stay open. The misses, each a
+row of ``signoff/pending``:
 
 - ``slack``: setup -16.7 ps at SS from ``out_ready`` to
   ``u_collector.out_data[10]`` (29 endpoints, -202 ps in all). Hold passes

@@ -20,7 +20,8 @@ records are in [runs/](runs/README.rst).
 
 The tile is signed off: its full `signoff run` ends in SIGNOFF PASS (R07).
 The top is routed to GDS at full size and has had its full sign-off run in
-both modes at every corner (R08). It is not signed off: setup misses by
+both modes at every corner (R08), which ends in SIGNOFF OPEN. It is not
+signed off: setup misses by
 16.7 ps at SS on one input path, the static IR drop is 3.94% against 2.0%,
 the clock tree misses its balance and slew at the top, and the
 register-to-RTL check fails. Each miss stands in `signoff/pending` with its
@@ -91,6 +92,21 @@ The flow stages are make targets: `tile-synth` to `tile-final` and
 is best made a link to a folder outside the checkout. The top runs on
 eight threads pinned to CPUs 0 to 7 (`TOP_THREADS`, `TOP_CPUS`), the tile
 on `THREADS` (six by default).
+
+## Hand-off views
+
+`make tile-views top-final` writes them under `build/`:
+
+| View | Tile | Top |
+|---|---|---|
+| Layout | `build/dre_tile/final.gds` | `build/dre/final.gds` (SRAMs as empty cells, the platform has no layout of them) |
+| Abstract | `build/dre_tile/views/dre_tile.lef` | |
+| Timing | `build/dre_tile/views/dre_tile_{ss,tt,ff}.lib`, one corner per session from `sdc/dre_tile_views.sdc` | |
+| Netlist | `build/dre_tile/final.v` | `build/dre/final.v` |
+| Parasitics | `build/dre_tile/final.spef` | `build/dre/final.spef` |
+| Constraints | `sdc/dre_tile_func.sdc`, `sdc/dre_tile_shift.sdc` | `sdc/dre_func.sdc`, `sdc/dre_shift.sdc` |
+
+The kit has one set of extraction rules, so one SPEF serves every corner.
 
 ## Sign-off status
 
