@@ -5,9 +5,9 @@ kit = "asap7"
 # planned size of the top's own logic: twice its estimate of 12,000 cells
 cells = 24000
 
-# static drop at the top: 2.0% of the 3% budget per rail
+# static drop at the top: 2.5% of the 3% budget per rail, the tile keeps 0.5%
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 # signals to M7, power on M8 and M9
 [routing]
@@ -75,3 +75,9 @@ max = 4300
 [[goal]]
 figure = "bench_output_pixels_per_clock"
 min = 2.5
+
+# outline at RTL freeze: eight tiles at 52% starting utilization, 12 um
+# channels, the SRAM spine and the feeder and collector strips
+[[goal]]
+figure = "die_area_um2"
+max = 106000

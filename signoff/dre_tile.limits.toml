@@ -5,9 +5,9 @@ kit = "asap7"
 # planned size: twice the tile estimate of 24,000 cells
 cells = 48000
 
-# static drop inside the tile: 1.0% of the 3% budget per rail
+# static drop inside the tile: 0.5% of the 3% budget per rail
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 # tile routes on M1 to M6
 [routing]
@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: a 2:3 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5850
