@@ -91,12 +91,22 @@ module dre
   logic [CFG_DATA_BITS-1:0] hold_wdata;
   logic [CFG_DATA_BITS-1:0] hold_rdata;
 
+  logic [TILES-1:0][SCAN_CHAINS_TILE-1:0] tile_scan_in;
   logic [TILES-1:0][SCAN_CHAINS_TILE-1:0] tile_scan_out;
   logic unused_scan;
 
-  // Leave the scan chains to the flow, which stitches them
-  assign scan_out = '0;
-  assign unused_scan = ^{scan_in, tile_scan_out};
+  // Chain k runs from scan_in[k] through two chains of tile k/2 to
+  // scan_out[k]. The flow stitches the top's own flops in ahead of
+  // scan_out[k], and chain 16 holds only the cfg_clk flops.
+  for (genvar chain = 0; chain < 2 * TILES; chain++) begin : g_chain
+    localparam int TILE = chain / 2;
+    localparam int FIRST = 2 * (chain % 2);
+    assign tile_scan_in[TILE][FIRST] = scan_in[chain];
+    assign tile_scan_in[TILE][FIRST + 1] = tile_scan_out[TILE][FIRST];
+    assign scan_out[chain] = tile_scan_out[TILE][FIRST + 1];
+  end
+  assign scan_out[SCAN_CHAINS_TOP-1] = 1'b0;
+  assign unused_scan = scan_in[SCAN_CHAINS_TOP-1];
 
   // synchronize both resets
   dre_reset_sync u_rst_sync (
@@ -199,7 +209,7 @@ module dre
     .col_data     (col_data[0]),
     .col_credit   (col_credit[0]),
     .scan_en      (scan_en),
-    .scan_in      ('0),
+    .scan_in      (tile_scan_in[0]),
     .scan_out     (tile_scan_out[0])
   );
 
@@ -280,7 +290,7 @@ module dre
     .col_data     (col_data[1]),
     .col_credit   (col_credit[1]),
     .scan_en      (scan_en),
-    .scan_in      ('0),
+    .scan_in      (tile_scan_in[1]),
     .scan_out     (tile_scan_out[1])
   );
 
@@ -361,7 +371,7 @@ module dre
     .col_data     (col_data[2]),
     .col_credit   (col_credit[2]),
     .scan_en      (scan_en),
-    .scan_in      ('0),
+    .scan_in      (tile_scan_in[2]),
     .scan_out     (tile_scan_out[2])
   );
 
@@ -442,7 +452,7 @@ module dre
     .col_data     (col_data[3]),
     .col_credit   (col_credit[3]),
     .scan_en      (scan_en),
-    .scan_in      ('0),
+    .scan_in      (tile_scan_in[3]),
     .scan_out     (tile_scan_out[3])
   );
 
@@ -523,7 +533,7 @@ module dre
     .col_data     (col_data[4]),
     .col_credit   (col_credit[4]),
     .scan_en      (scan_en),
-    .scan_in      ('0),
+    .scan_in      (tile_scan_in[4]),
     .scan_out     (tile_scan_out[4])
   );
 
@@ -604,7 +614,7 @@ module dre
     .col_data     (col_data[5]),
     .col_credit   (col_credit[5]),
     .scan_en      (scan_en),
-    .scan_in      ('0),
+    .scan_in      (tile_scan_in[5]),
     .scan_out     (tile_scan_out[5])
   );
 
@@ -685,7 +695,7 @@ module dre
     .col_data     (col_data[6]),
     .col_credit   (col_credit[6]),
     .scan_en      (scan_en),
-    .scan_in      ('0),
+    .scan_in      (tile_scan_in[6]),
     .scan_out     (tile_scan_out[6])
   );
 
@@ -766,7 +776,7 @@ module dre
     .col_data     (col_data[7]),
     .col_credit   (col_credit[7]),
     .scan_en      (scan_en),
-    .scan_in      ('0),
+    .scan_in      (tile_scan_in[7]),
     .scan_out     (tile_scan_out[7])
   );
 

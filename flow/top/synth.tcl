@@ -46,13 +46,16 @@ renames -wire
 opt -purge
 autoname {t:$_*DFF*}
 
-# Map every flop to DFFHQNx1, which has a scan twin, with the inverter on D
-# where ABC can merge it into the logic in front. On the QN side it would
-# stay as a cell on every flop that drives an SRAM, a tile or a port.
+# Map every flop to DFFHQNx1, which has a scan twin, with the inverter on QN
+# so that each flop stores its RTL value. ABC merges most of these inverters
+# into the logic behind; one stays as a cell where a flop drives an SRAM, a
+# tile or a port.
 set flop_map $out_dir/flop_map.v
 set file [open $flop_map w]
 puts $file "module \\\$_DFF_P_ (input D, input C, output Q);"
-puts $file "  DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.D(~D), .CLK(C), .QN(Q));"
+puts $file "  wire QN;"
+puts $file "  DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.D(D), .CLK(C), .QN(QN));"
+puts $file "  assign Q = ~QN;"
 puts $file "endmodule"
 close $file
 dfflegalize -cell {$_DFF_P_} 01
