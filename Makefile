@@ -134,6 +134,7 @@ include flow/top.mk
 include flow/reports/layout.mk
 include flow/reports/timing.mk
 include flow/reports/flat.mk
+include flow/views.mk
 
 # Both levels to GDS, the sign-off command at each and the own checks
 .PHONY: signoff
