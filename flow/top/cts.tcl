@@ -30,27 +30,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] SRAM and tile clock pins taken off clk"
 
-# Build the register tree on LVT buffers. Without insertion delays the
-# clock gates are plain sinks, and they are moved to earlier taps below.
-set start [clock seconds]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L
-puts "cts: tree built in [expr {[clock seconds] - $start}] s"
-
-# legalize the tree buffers
-detailed_placement
-estimate_parasitics -placement
-
-# Read the SDC again with the tree in place, so that the port budgets count
-# from the mean clock arrival at the registers.
-set ::clock_tree_built 1
-top_read_sdc $::env(TOP_SDC)
-estimate_parasitics -placement
-
 # List the register tree's nets with the SS arrival at their driver and its
-# place. Nets below a clock gate and the branches hung here are left out, so
-# that a tap is never gated.
+# place. Nets below a clock gate, the SRAM branches and the trunk are left
+# out, so that a tap is never gated and the trunk keeps its balance.
 proc register_taps {block micron} {
   sta::worst_slack_cmd max
   set taps {}
@@ -64,8 +46,9 @@ proc register_taps {block micron} {
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       set output [$inst findITerm Y]
       set out_net [$output getNet]
-      if {$out_net eq "NULL" || [regexp {^clk_(sram|tile)_} [$out_net getName]]} continue
+      if {$out_net eq "NULL" || [regexp {^clk_sram_} [$out_net getName]]} continue
       lappend pending $out_net
+      if {[string match clk_h_* [$out_net getName]]} continue
       set arrival [clock_arrival [get_pins [$inst getName]/Y] ss]
       if {$arrival eq ""} continue
       lassign [$output getAvgXY] found x y
@@ -152,6 +135,277 @@ proc refine_taps {block micron taps hangers radius {follow 0}} {
   return $moved
 }
 
+# the point at a fraction of a path of corner points
+proc path_point {points fraction} {
+  set length 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set left [expr {$fraction * $length}]
+  for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+    lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$left <= $step || $i + 5 >= [llength $points]} {
+      set t [expr {$step > 0 ? min(1.0, $left / $step) : 0.0}]
+      return [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]
+    }
+    set left [expr {$left - $step}]
+  }
+}
+
+# The H-tree. Its centre lies on the spine between tile columns 1 and 2,
+# below the clk pin, and its eight leaves lie in the strips between the
+# spine and the tiles, each beside a tile's clock pin, at equal wire length
+# from the centre. The trunk buffers are placed here and fixed, and the
+# tree builder works only below the leaves.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set port_net [$block findNet clk]
+set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
+set spine_bottom 1e9
+set spine_top 0
+set tile_pins {}
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set spine_bottom [expr {min($spine_bottom, [$box yMin] / double($micron))}]
+    set spine_top [expr {max($spine_top, [$box yMax] / double($micron))}]
+  } else {
+    dict set tile_pins [$inst getName] [pin_location $iterm $micron]
+  }
+}
+set north_strip 0
+set south_strip 1e9
+dict for {name location} $tile_pins {
+  set y [lindex $location 1]
+  if {$y > $spine_top} {
+    set north_strip [expr {($spine_top + $y) / 2.0}]
+  } else {
+    set south_strip [expr {($spine_bottom + $y) / 2.0}]
+  }
+}
+set columns [lsort -real -unique [lmap {name location} $tile_pins { lindex $location 0 }]]
+if {[llength $columns] != 4} {
+  error "cts: tile clock pins lie in [llength $columns] columns, not 4"
+}
+set centre_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2.0}]
+set centre_y [expr {($spine_bottom + $spine_top) / 2.0}]
+set west_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2.0}]
+set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2.0}]
+puts [format "cts: H-tree centre (%.1f, %.1f), strips at y %.1f and %.1f" $centre_x $centre_y $south_strip $north_strip]
+
+# Give every other sink of clk to the leaf of its half and column. Each leaf
+# reaches its registers through a chain of delay buffers, so that they see
+# the clock when the tile's registers do, the tile's own insertion after its
+# pin. The chain runs from the leaf to the sinks' centre.
+set tile_delay [tile_insertion $::env(TOP_TILE_LIB)]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set region_sinks {}
+foreach iterm [$port_net getITerms] {
+  lassign [pin_location $iterm $micron] x y
+  set half [expr {$y > $centre_y ? "n" : "s"}]
+  set best 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $best])} {
+      set best $column
+    }
+  }
+  dict lappend region_sinks $half$best $iterm
+}
+
+# Place a clock buffer driven by a net, and return the net that it drives.
+proc clock_buffer {block micron master name x y input} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# Run a straight trunk segment to a node buffer, with repeaters at most
+# 60 um apart, and return the node's net.
+set trunk_nets {}
+proc trunk_segment {block micron master name input x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / 60.0)))}]
+  set net $input
+  for {set k 1} {$k <= $stages} {incr k} {
+    set x [expr {$x0 + ($x1 - $x0) * $k / double($stages)}]
+    set y [expr {$y0 + ($y1 - $y0) * $k / double($stages)}]
+    set buffer_name [expr {$k == $stages ? $name : "${name}_$k"}]
+    set net [clock_buffer $block $micron $master $buffer_name $x $y $net]
+    lappend ::trunk_nets $net
+  }
+  return $net
+}
+
+set root [trunk_segment $block $micron $trunk_master clk_h_root $port_net $port_x $port_y $centre_x [expr {$port_y - 2.0}]]
+set centre [trunk_segment $block $micron $trunk_master clk_h_centre $root $centre_x [expr {$port_y - 2.0}] $centre_x $centre_y]
+set leaves {}
+foreach {half strip_y} [list n $north_strip s $south_strip] {
+  set half_net [trunk_segment $block $micron $trunk_master clk_h_$half $centre $centre_x $centre_y $centre_x $strip_y]
+  foreach {side side_x first} [list w $west_x 0 e $east_x 2] {
+    set side_net [trunk_segment $block $micron $trunk_master clk_h_$half$side $half_net $centre_x $strip_y $side_x $strip_y]
+    foreach column [list $first [expr {$first + 1}]] {
+      set leaf_x [lindex $columns $column]
+      set leaf [trunk_segment $block $micron $trunk_master clk_h_$half$column $side_net $side_x $strip_y $leaf_x $strip_y]
+      dict set leaves $half$column [list $leaf $leaf_x $strip_y]
+    }
+  }
+}
+puts "cts: H-tree of [llength $trunk_nets] buffers, [dict size $leaves] leaves"
+
+# Hang each tile's clock pin straight on its leaf, a few um away.
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "dre_tile"} continue
+  lassign [pin_location $iterm $micron] x y
+  set half [expr {$y > $centre_y ? "n" : "s"}]
+  set column [lsearch -real $columns $x]
+  $iterm connect [lindex [dict get $leaves $half$column] 0]
+}
+
+proc build_delay_chain {block micron master region leaf count x1 y1 final_net} {
+  lassign $leaf net x0 y0
+  for {set k 1} {$k <= $count} {incr k} {
+    set x [expr {$x0 + ($x1 - $x0) * $k / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $k / double($count)}]
+    if {$k < $count} {
+      set net [clock_buffer $block $micron $master clk_delay_${region}_$k $x $y $net]
+    } else {
+      set buffer [odb::dbInst_create $block $master clk_delay_${region}_$k]
+      $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $final_net
+    }
+  }
+}
+
+proc destroy_delay_chain {block region count} {
+  for {set k 1} {$k <= $count} {incr k} {
+    set buffer [$block findInst clk_delay_${region}_$k]
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$k < $count} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set delay_counts {}
+set region_nets {}
+set region_ends {}
+dict for {region sinks} $region_sinks {
+  set xs [lmap iterm $sinks { lindex [pin_location $iterm $micron] 0 }]
+  set ys [lmap iterm $sinks { lindex [pin_location $iterm $micron] 1 }]
+  set end [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set net [odb::dbNet_create $block clk_region_$region]
+  $net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set count 4
+  build_delay_chain $block $micron $delay_master $region [dict get $leaves $region] $count {*}$end $net
+  dict set delay_counts $region $count
+  dict set region_nets $region $net
+  dict set region_ends $region $end
+  puts [format "cts: region %s has %d sinks around (%.1f, %.1f)" $region [llength $sinks] {*}$end]
+}
+
+# legalize the trunk and fix it in place
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_h_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Give the trunk twice the width and spacing.
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Build the trees below the regions and the clock gates, and cfg_clk's.
+set tree_nets [concat [lmap net [dict values $region_nets] { $net getName }] cfg_clk]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set start [clock seconds]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L
+puts "cts: [llength $tree_nets] trees built in [expr {[clock seconds] - $start}] s"
+
+# legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Read the SDC again with the tree in place, so that the port budgets count
+# from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+top_read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Match each region's registers to its tile's. The tile's registers see the
+# clock the tile's own insertion after its pin, so each delay chain is made
+# longer or shorter by the error, a stage at a time.
+proc region_error {block region_net tile_pin tile_delay} {
+  sta::worst_slack_cmd max
+  set times {}
+  set pending [list $region_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match SDFH* $master]} {
+        set time [clock_arrival [get_pins [$inst getName]/CLK] ss]
+        if {$time ne ""} { lappend times $time }
+      }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [expr {[clock_arrival [get_pins $tile_pin] ss] + $tile_delay - $mean}]
+}
+
+set stage_delay 18.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set rebuilt 0
+  foreach iterm $macro_clock_pins {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "dre_tile"} continue
+    lassign [pin_location $iterm $micron] x y
+    set region [expr {$y > $centre_y ? "n" : "s"}][lsearch -real $columns $x]
+    set error [region_error $block [dict get $region_nets $region] [$inst getName]/clk $tile_delay]
+    set count [dict get $delay_counts $region]
+    set new_count [expr {max(1, $count + round($error / $stage_delay))}]
+    puts [format "cts: pass %d region %s registers %.1f ps off %s, chain %d -> %d" $pass $region [expr {-$error}] [$inst getName] $count $new_count]
+    if {$new_count == $count} continue
+    lassign [dict get $region_ends $region] end_x end_y
+    destroy_delay_chain $block $region $count
+    build_delay_chain $block $micron $delay_master $region [dict get $leaves $region] $new_count $end_x $end_y [dict get $region_nets $region]
+    dict set delay_counts $region $new_count
+    incr rebuilt
+  }
+  if {!$rebuilt} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Move the clock gates to earlier taps. Each gate's clock pin must lead the
 # mean arrival of the ungated registers by the delay of the gate and the
 # tree below it.
@@ -209,133 +463,17 @@ foreach {pin_name input_name target} $hangers {
 set errors [lsort -real $errors]
 puts [format "cts: clock gates off their targets by %.1f to %.1f ps" [lindex $errors 0] [lindex $errors end]]
 
-# Drive each tile from the clock port through a chain of buffers of its
-# own. A tile pin must see the clock ahead of the mean arrival at the top
-# registers by the tile's own insertion. The register tree's root sits in
-# the middle of the die, 140 ps from the port, so its taps reach the outer
-# tiles too late. A chain runs up the west end zone, along the channel
-# between the tiles and the SRAMs and onto the pin, and its length sets the
-# arrival.
 set register_mean [mean_clock_arrival clk ss]
-set tile_delay [tile_insertion $::env(TOP_TILE_LIB)]
 puts [format "cts: top registers at %.1f ps mean (SS), tile insertion %.1f ps" $register_mean $tile_delay]
-set taps [register_taps $block $micron]
-set buffer_delay 25.0
-set port_net [[$block findBTerm clk] getNet]
-set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
-
-# the point at a fraction of a path of corner points
-proc path_point {points fraction} {
-  set length 0.0
-  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
-    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-  }
-  set left [expr {$fraction * $length}]
-  for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
-    lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
-    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$left <= $step || $i + 5 >= [llength $points]} {
-      set t [expr {$step > 0 ? min(1.0, $left / $step) : 0.0}]
-      return [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]
-    }
-    set left [expr {$left - $step}]
-  }
-}
-
-# Build a chain of count BUFx12f from a net to a pin along a path. The
-# first buffer sits at the start and the last beside the pin.
-proc build_chain {block micron net iterm points count index} {
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  $iterm disconnect
-  for {set k 1} {$k <= $count} {incr k} {
-    lassign [path_point $points [expr {double($k - 1) / ($count - 1)}]] x y
-    set buffer [odb::dbInst_create $block $master clkchain_${index}_$k]
-    $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block [expr {$k == $count ? "clk_$index" : "clk_${index}_$k"}]]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
-  $iterm connect $net
-}
-
-proc destroy_chain {block index count} {
-  for {set k 1} {$k <= $count} {incr k} {
-    set buffer [$block findInst clkchain_${index}_$k]
-    set net [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-  }
-}
-
-# Start every chain from one buffer at the port, so that the port sees a
-# single extra load and the register tree keeps its arrivals.
-set chain_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkchain_root]
-$chain_root setLocation [expr {round(($port_x + 2.0) * $micron)}] [expr {round($port_y * $micron)}]
-$chain_root setPlacementStatus PLACED
-[$chain_root findITerm A] connect $port_net
-set chain_net [odb::dbNet_create $block clk_tile_root]
-$chain_net setSigType CLOCK
-[$chain_root findITerm Y] connect $chain_net
-
-set tile_target [expr {$register_mean - $tile_delay}]
-set tile_chains {}
+set tile_hangers {}
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] ne "dre_tile"} continue
-  set index tile_[regsub {^u_tile_} $name {}]
-  lassign [pin_location $iterm $micron] x y
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set channel [expr {[$box yMax] / double($micron) + 3.0}]
-    set end_y [expr {$y + 2.0}]
-  } else {
-    set channel [expr {[$box yMin] / double($micron) - 3.0}]
-    set end_y [expr {$y - 2.0}]
+  if {[[$inst getMaster] getName] eq "dre_tile"} {
+    lappend tile_hangers [$inst getName]/clk [$inst getName]/clk [expr {$register_mean - $tile_delay}]
   }
-  set points [list [expr {$port_x + 4.0}] $port_y [expr {$port_x + 4.0}] $channel $x $channel $x $end_y]
-
-  # Keep stages at most 60 um apart, since a longer wire is slower than
-  # another buffer.
-  set shortest [expr {int(ceil((abs($channel - $port_y) + $x) / 60.0)) + 1}]
-  build_chain $block $micron $chain_net $iterm $points $shortest $index
-  dict set tile_chains $name [list $index $points $shortest $shortest]
 }
-detailed_placement
-estimate_parasitics -placement
-
-# Lengthen or shorten each chain by the measured error, a stage at a time.
-for {set pass 1} {$pass <= 5} {incr pass} {
-  sta::worst_slack_cmd max
-  set rebuilt 0
-  dict for {name chain} $tile_chains {
-    lassign $chain index points count shortest
-    set arrival [clock_arrival [get_pins $name/clk] ss]
-    set stage [expr {$arrival / $count}]
-    set change [expr {round(($tile_target - $arrival) / $stage)}]
-    set new_count [expr {max($shortest, $count + $change)}]
-    if {$new_count == $count} continue
-    set iterm [[$block findInst $name] findITerm clk]
-    destroy_chain $block $index $count
-    build_chain $block $micron $chain_net $iterm $points $new_count $index
-    dict set tile_chains $name [list $index $points $new_count $shortest]
-    incr rebuilt
-  }
-  puts "cts: pass $pass rebuilt $rebuilt tile chains"
-  if {!$rebuilt} break
-  detailed_placement
-  estimate_parasitics -placement
-}
-set tile_hangers {}
-dict for {name chain} $tile_chains {
-  lassign $chain index points count shortest
-  lappend tile_hangers $name/clk clkchain_${index}_1/A $tile_target
-  puts "cts: $name chain of $count buffers"
-}
+set taps [register_taps $block $micron]
+set buffer_delay 25.0
 set sram_hangers {}
 
 # Hang each SRAM through a buffer beside its clock pin on a tap close by.
@@ -430,6 +568,7 @@ dict for {name inst} $port_registers {
     continue
   }
   set clock_pin [$inst findITerm CLK]
+  if {abs([clock_arrival [get_pins $name/CLK] ss] - $register_mean) <= 20.0} continue
   set tap [nearest_tap $taps {*}[pin_location $clock_pin $micron] $register_mean 60]
   if {$tap ne [[$clock_pin getNet] getName]} {
     $clock_pin disconnect
@@ -451,9 +590,16 @@ foreach {pin_name input_name target} $port_hangers {
   }
   lappend errors [expr {$arrival - $target}]
 }
-set errors [lsort -real $errors]
-puts [format "cts: %d port registers off the mean by %.1f to %.1f ps, %d behind clock gates left" \
+set errors [lsort -real [concat 0.0 $errors]]
+puts [format "cts: %d port registers moved, off the mean by %.1f to %.1f ps, %d behind clock gates left" \
   [expr {[llength $port_hangers] / 3}] [lindex $errors 0] [lindex $errors end] $gated_ports]
+
+# Buffer the clock nets that the moves above overloaded, and take the port
+# budgets from the final mean arrival.
+repair_clock_nets
+detailed_placement
+top_read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
 
 # record the arrivals from the tree
 set tile_delays [dict create ss [tile_insertion $::env(TOP_TILE_LIB)] ff [tile_insertion $::env(TOP_TILE_FAST_LIB)]]

@@ -13,8 +13,46 @@ set block [ord::get_db_block]
 set scan_flops [top_swap_scan_flops $block]
 read_sdc $::env(TOP_SDC)
 
+# Hold the collector's output and skid flops beside the out_ready pin while
+# the rest is placed around them. out_ready selects between two flopped
+# beats at each of them and arrives late in the cycle, so its wires to them
+# must stay short. They are set down in a block of rows 3 um inside the east
+# edge and become movable again for legalization.
+set micron [$block getDbUnitsPerMicron]
+set ready_box [[$block findBTerm out_ready] getBBox]
+set ready_y [expr {([$ready_box yMin] + [$ready_box yMax]) / 2.0 / $micron}]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($micron)}]
+set out_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_collector\.(out_(data|tile|first|last|valid)|skid_valid)\M} [$inst getName]] \
+      && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend out_flops $inst
+  }
+}
+if {[llength $out_flops] < 40} {
+  error "place: only [llength $out_flops] output flops found beside out_ready"
+}
+set per_row 4
+set rows [expr {int(ceil([llength $out_flops] / double($per_row)))}]
+set block_right [expr {[$core xMax] / double($micron) - 3.0}]
+set first_row [expr {round(($ready_y - $rows * 0.54 / 2.0 - $core_bottom) / 0.54)}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $out_flops] {
+  set x [expr {$block_right - ($index % $per_row + 1) * 2.2}]
+  set y [expr {$core_bottom + ($first_row + $index / $per_row) * 0.54}]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "place: %d output flops held in %d rows by out_ready at y %.1f um" [llength $out_flops] $rows $ready_y]
+
 # place globally, driven by timing
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+foreach inst $out_flops {
+  $inst setPlacementStatus PLACED
+}
 
 # stitch the chains by the flops' global locations
 top_stitch_chains $block $reports/scan_chains.txt

@@ -1,10 +1,9 @@
 # Top-level scan: swap flops for scan flops, then stitch 17 chains by location
 #
-# Chains 0 to 15 each hold two chains of one tile and about a sixteenth of
-# the top's clk flops, taken from a strip of the die under that tile's
-# column. Half of the strip comes ahead of the tile and half after it, so
-# that no path runs straight from a scan port to a tile pin across the die
-# within the ports' 420 ps budgets. Chain 16 holds the cfg_clk flops alone.
+# The RTL already runs chain k from scan_in[k] through two chains of tile
+# k/2 to scan_out[k]. The flow adds about a sixteenth of the top's clk flops
+# between the second tile chain and scan_out[k], taken from a strip of the
+# die under that tile's column. Chain 16 holds the cfg_clk flops alone.
 # ASAP7's SDFH has only QN, so every stage inverts.
 
 # Replace every DFFHQN by the SDFH of the same drive, keeping its name and
@@ -44,24 +43,6 @@ proc top_swap_scan_flops {block} {
   return $swapped
 }
 
-# connect a net to an input, first taking the input off its old net (the tie
-# cells that synthesis left on the tiles' scan inputs)
-proc scan_connect {block iterm net} {
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    $iterm disconnect
-    if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-      set driver [lindex [$old getITerms] 0]
-      if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        set tie_cell [$driver getInst]
-        odb::dbNet_destroy $old
-        odb::dbInst_destroy $tie_cell
-      }
-    }
-  }
-  $iterm connect $net
-}
-
 # the net on an output, made if it has none
 proc scan_output_net {block iterm name} {
   set net [$iterm getNet]
@@ -82,7 +63,6 @@ proc scan_flop_clock {inst} {
 }
 
 proc top_stitch_chains {block report_file} {
-  set tile_chains 4
   set chain_count 17
 
   # sort the flops by clock, with their locations
@@ -104,8 +84,7 @@ proc top_stitch_chains {block report_file} {
   set per_strip [expr {int(ceil([llength $clk_flops] / 16.0))}]
   set strips {}
   for {set s 0} {$s < 16} {incr s} {
-    set strip [lrange $clk_flops [expr {$s * $per_strip}] [expr {($s + 1) * $per_strip - 1}]]
-    lappend strips [lmap flop [lsort -integer -index 2 $strip] { lindex $flop 0 }]
+    lappend strips [lrange $clk_flops [expr {$s * $per_strip}] [expr {($s + 1) * $per_strip - 1}]]
   }
 
   set lengths {}
@@ -116,68 +95,55 @@ proc top_stitch_chains {block report_file} {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       error "scan: no port scan_in\[$c\] or scan_out\[$c\]"
     }
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_in\[$c\]"]
-      $scan_in connect $net
-    }
 
-    # Split the strip at its middle. The southern half runs north into the
-    # tile, and the northern half runs back south to the scan ports.
+    # Chains 0 to 15 go on from the tile pin that drives scan_out. Their
+    # strip runs from the tile's spine edge across the die, so a north tile's
+    # strip is walked southwards and a south tile's northwards.
     if {$c < 16} {
       set tile_index [expr {$c / 2}]
       set column [expr {$tile_index % 4}]
       set strip [lindex $strips [expr {4 * $column + ($tile_index >= 4 ? 2 : 0) + $c % 2}]]
-      set half [expr {[llength $strip] / 2}]
-      set ahead [lrange $strip 0 [expr {$half - 1}]]
-      set after [lreverse [lrange $strip $half end]]
+      set tile_pin "u_tile_$tile_index/scan_out\[[expr {2 * ($c % 2) + 1}]\]"
+      set net [$scan_out getNet]
+      set drivers [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+      if {[llength $drivers] != 1 || "[[[lindex $drivers 0] getInst] getName]/[[[lindex $drivers 0] getMTerm] getName]" ne $tile_pin} {
+        error "scan: scan_out\[$c\] is not driven by $tile_pin alone"
+      }
+      set order [expr {$tile_index < 4 ? "-decreasing" : "-increasing"}]
+      set flops [lmap flop [lsort -integer $order -index 2 $strip] { lindex $flop 0 }]
+      set start $tile_pin
     } else {
-      set ahead {}
-      set after [lmap flop [lsort -integer -index 1 $cfg_flops] { lindex $flop 0 }]
+      set net [$scan_in getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$c\]"]
+        $scan_in connect $net
+      }
+      set flops [lmap flop [lsort -integer -index 1 $cfg_flops] { lindex $flop 0 }]
+      set start "scan_in\[$c\]"
     }
 
     # A chain must not end on the first stage of a synchronizer, which would
     # drive scan_out from a flop that can go metastable.
-    if {[string match *stage_first* [[lindex $after end] getName]]} {
-      set after [concat [lrange $after 0 end-2] [lindex $after end] [lindex $after end-1]]
+    if {[string match *stage_first* [[lindex $flops end] getName]]} {
+      set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
     }
 
-    foreach inst $ahead {
-      [$inst findITerm SI] connect $net
-      set net [scan_output_net $block [$inst findITerm QN] "[$inst getName]_scan"]
-    }
-
-    # two chains of one tile, behind each other
-    set tile_part {}
-    if {$c < 16} {
-      set tile [$block findInst u_tile_$tile_index]
-      if {$tile eq "NULL"} {
-        error "scan: no tile u_tile_$tile_index"
-      }
-      foreach k [list [expr {2 * ($c % 2)}] [expr {2 * ($c % 2) + 1}]] {
-        scan_connect $block [$tile findITerm "scan_in\[$k\]"] $net
-        set net [scan_output_net $block [$tile findITerm "scan_out\[$k\]"] "u_tile_${tile_index}_scan_out_$k"]
-        lappend tile_part "u_tile_$tile_index/$k"
-      }
-    }
-
-    foreach inst $after {
-      [$inst findITerm SI] connect $net
-      set net [scan_output_net $block [$inst findITerm QN] "[$inst getName]_scan"]
-    }
-    set flops [concat $ahead $after]
-
-    # the tie cell that held scan_out low in the RTL loses this load
-    set tie [$scan_out getNet]
+    # take scan_out off its driver, a tile pin or the RTL's tie cell
+    set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
-    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
-      set tie_cell [[lindex [$tie getITerms] 0] getInst]
-      odb::dbNet_destroy $tie
+    if {$c == 16 && $old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+      set tie_cell [[lindex [$old getITerms] 0] getInst]
+      odb::dbNet_destroy $old
       odb::dbInst_destroy $tie_cell
     }
+
+    foreach inst $flops {
+      [$inst findITerm SI] connect $net
+      set net [scan_output_net $block [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+    $scan_out connect $net
     lappend lengths [llength $flops]
-    lappend lines "chain $c top_flops_ahead [llength $ahead] tile_chains {$tile_part} top_flops_after [llength $after] last [[lindex $flops end] getName]"
+    lappend lines "chain $c from $start top_flops [llength $flops] last [[lindex $flops end] getName]"
   }
   puts "scan: 17 chains, top flops per chain [join $lengths {, }]"
   set report [open $report_file w]
