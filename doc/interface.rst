@@ -160,13 +160,13 @@ Top ports
      - 17
      - shift
      - shift mode
-     - Scan chain inputs, stitched by the flow (unread in the RTL)
+     - Scan chain inputs. In the RTL, 0 to 15 drive the tiles' chains and 16 is unread
    * - ``scan_out``
      - out
      - 17
      - shift
      - shift mode
-     - Scan chain outputs, stitched by the flow (0 in the RTL)
+     - Scan chain outputs. In the RTL, 0 to 15 follow the tiles' chains and 16 is 0; the flow adds the top's flops
 
 Port timing
 -----------

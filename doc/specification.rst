@@ -191,16 +191,22 @@ The top is a rectangle of about 465 x 235 um. A horizontal spine of the sixteen 
 
 Each tile column holds four upright SRAMs in two facing pairs. In each pair the western macro is mirrored (MY), and both pin sides face a channel of about 12 um between them. The front-end registers and the hold buffers of the SRAM inputs are placed in that channel. The western pair holds bank 0 of the north and the south tile of the column, and the eastern pair holds their bank 1, which puts each bank under the half of the tile edge that carries its pins. A pair is 2 x 16.72 + 12 = 45.4 um wide, and two pairs (90.9 um) fit under the 96 um tile. Channels between tile columns are at most 12 um.
 
-The feeder is placed at the west end of the spine by the input pins, and the collector at the east end by the output pins. The register port sits in the north-west corner under its pins.
+The feeder is placed at the west end of the spine by the input pins, and the collector at the east end by the output pins. The collector's output and skid flops are held beside the ``out_ready`` pin during placement, because ``out_ready`` selects between two flopped beats at each of them late in the cycle. The register port sits in the north-west corner under its pins.
 
-=================================  ============
-Top pins                           Edge
-=================================  ============
-``in_*``, ``clk`` (at the spine)   west
-``out_*``                          east
-``cfg_*``                          north (west part)
-``rst_n``, ``scan_*``              south
-=================================  ============
+As built, the top is 453.5 x 231.4 um. The channels between tile columns and between the pin sides of each SRAM pair are 11.9 and 12.0 um.
+
+==========================================  ==========================================
+Top pins                                    Edge
+==========================================  ==========================================
+``in_*`` (at the spine)                     west
+``out_*`` (at the spine)                    east
+``clk``                                     north, in the channel between tile columns 1 and 2
+``cfg_*``                                   north (west part)
+``scan_in[0]`` to ``scan_in[7]``            north, in the channels and the east end zone
+``rst_n``, ``scan_en``, other ``scan_*``    south, in the channels and the end zones
+==========================================  ==========================================
+
+``clk`` enters above the centre of the clock tree, so that every tile column is the same distance from it (see Clock trees). The scan inputs of the chains that start in the north tiles are on the north edge, next to those tiles.
 
 Routing layers
 --------------
@@ -210,9 +216,21 @@ The tile routes on M1 to M6. At the top, signals route up to M7. Top signals cro
 Power grid
 ----------
 
-The tile grid has M1 rails and M5 and M6 straps, and the M6 straps are its supply pins. The top grid has its straps on M8 and M9. M7 straps over the tiles connect down to their M6 pins, and M5 and M6 straps over the SRAMs connect down to their M4 pins.
+The tile grid has M1 and M2 rails and M5 and M6 straps on a 5.4 um pitch, and the M6 straps are its supply pins. The top grid has M1 and M2 rails and straps on every layer from M5 up:
 
-The supply is modelled as the SoC's bump array above the block, with VDD and VSS bumps of 16 um on a 50 um pitch per rail. Each bump feeds the M9 straps under it. Each SRAM is taken as 3.5 mW. The drops of the two levels add, and the specification's limit of 3% static IR drop per rail is therefore split into 1.0% inside the tile and 2.0% at the top.
+=====  ===============  ==========  ===============================
+Layer  Width (um)       Pitch (um)  Where
+=====  ===============  ==========  ===============================
+M5     0.12             5.4         standard-cell areas
+M6     0.288            10.8        standard-cell areas
+M7     0.544            5.4         whole core
+M8     1.6              12.5        whole core
+M9     1.6              50          whole core, under the bumps
+=====  ===============  ==========  ===============================
+
+The pitch is that of one rail, and the other rail's strap lies beside it. M7 straps over the tiles connect down to their M6 pins, and M5 and M6 straps over the SRAMs (2.16 and 5.4 um) connect down to their M4 pins. The M5 pitch gives every 12 um channel between SRAMs two straps of each rail, and the M8 pitch spreads the current of the busy channels to more M9 straps.
+
+The supply is modelled as the SoC's bump array above the block, with VDD and VSS bumps of 16 um on a 50 um pitch per rail, the VSS array offset by half a pitch in both directions. Each bump feeds the M9 strap under it at three points. Each SRAM is taken as 3.5 mW. The drops of the two levels add, and the specification's limit of 3% static IR drop per rail is therefore split into 0.5% inside the tile and 2.5% at the top.
 
 
 Clocking
@@ -234,7 +252,9 @@ Clock trees
 
 The tile tree is built with M5 and M6 wires, for a target of 200 ps insertion and 30 ps skew.
 
-The top tree drives the eight tile clock pins, the sixteen SRAMs and the top registers. It is balanced so that the registers inside the tiles (using the tile insertion from the tile's timing view) and the top registers see the same mean arrival. The SRAM clock pins are taken off that balance and hung about 60 ps ahead of their front-end registers (DR-7). Each SRAM input needs 50 ps of hold against about 30 ps from clock to output of the front-end register at FF. The early clock gives that margin out of the register-to-SRAM cycle, which has about 500 ps of setup slack, in place of thousands of hold buffers. The SRAM-to-tile cycle gains the same 60 ps.
+The top tree drives the eight tile clock pins, the sixteen SRAMs and the top registers. It is balanced so that the registers inside the tiles (using the tile insertion from the tile's timing view) and the top registers see the same mean arrival. The SRAM clock pins are taken off that balance and hung about 60 ps ahead of their front-end registers (DR-7).
+
+The top tree is an H-tree with fixed buffers. Its trunk runs from ``clk`` on the north edge down the middle channel to the centre of the spine, and from there north and south into the strips between the spine and the tiles, then west and east along the strips to eight leaves. Each leaf sits beside one tile's clock pin, and every leaf is the same wire length (about 205 um) from the centre. Buffers stand at most 60 um apart, and the trunk is routed with twice the width and spacing. Each leaf drives its tile pin directly and, through a chain of delay buffers, a region of top registers: those in its half of the die (north or south of the spine centre) that lie closer to its column than to any other. The chain is as long as is needed for the region's registers to see the clock when the tile's registers do, which the tile's insertion sets (about 170 ps at SS). The tree builder then builds one tree below each region and one below each clock gate. A clock gate is moved to a tap early enough that its registers arrive with their ungated neighbours. Each SRAM input needs 50 ps of hold against about 30 ps from clock to output of the front-end register at FF. The early clock gives that margin out of the register-to-SRAM cycle, which has about 500 ps of setup slack, in place of thousands of hold buffers. The SRAM-to-tile cycle gains the same 60 ps.
 
 Port budgets at both levels count from the mean clock arrival at that level's registers (the Hureaulite-DRE interface, section Port timing). The tree must therefore place the registers on port paths within 30 ps of that mean arrival.
 
@@ -289,11 +309,11 @@ The feeder counts the beats of the block it is loading. A block is loaded and an
 Scan and clock gating
 =====================
 
-Every functional flip-flop is scanned. The flow swaps the flops for ``SDFHx*`` scan flops and stitches the chains by location, because the stock DFT commands do not serve ASAP7. The RTL has the scan ports, but leaves ``scan_in`` unread and ties ``scan_out`` to 0.
+Every functional flip-flop is scanned. The flow swaps the flops for ``SDFHx*`` scan flops and stitches the chains by location, because the stock DFT commands do not serve ASAP7. The tile's RTL has the scan ports, but leaves ``scan_in`` unread and ties ``scan_out`` to 0. The top's RTL connects the tiles' chains, so that a tile's scan pins are driven alike in the RTL and in the layout.
 
-Each tile has four chains of 1,096 to 1,098 flops. The top has 17 chains. Chains 0 to 15 each run through two chains of one tile and through a strip of top ``clk`` flops under that tile's column, about 408 of them, half ahead of the tile and half after it, so that no scan port drives a tile pin across the die. Chain 16 holds the 40 ``cfg_clk`` flops alone, so that no chain mixes the two clocks. Every stage inverts, because ``SDFH`` has only ``QN``, and no chain ends on a synchronizer's first stage.
+Each tile has four chains of 1,096 to 1,098 flops. The top has 17 chains. Chain k (0 to 15) runs from ``scan_in[k]`` into chain 2(k mod 2) of tile k/2, from that chain's ``scan_out`` into chain 2(k mod 2) + 1 of the same tile, and from there through a strip of top ``clk`` flops under that tile's column, about 408 of them, to ``scan_out[k]``. The strip is walked away from the tile's spine edge. Chain 16 holds the 40 ``cfg_clk`` flops alone, so that no chain mixes the two clocks. Every stage inverts, because ``SDFH`` has only ``QN``, and no chain ends on a synchronizer's first stage.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dre_clock_gate``, with the test enable (``SE``) on ``scan_en``. OpenSTA passes no clock through an ICG whose test enable is held at 1. ``scan_en`` is therefore left free in the flow's SDC and in the shift sign-off mode (DR-6, DR-9), so that every scan flop, the register file included, is clocked and its scan path is timed and repaired for hold. Only the functional sign-off mode sets ``scan_en`` to 0 by case analysis.
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dre_clock_gate``, with the test enable (``SE``) on ``scan_en``. OpenSTA passes no clock through an ICG whose test enable is held at 1. ``scan_en`` is therefore left free in the flow's SDC and in the shift sign-off mode (DR-6, DR-9), so that every scan flop, the register file included, is clocked and its scan path is timed and repaired for hold. Only the functional sign-off mode sets ``scan_en`` to 0 by case analysis. The top's flow SDC gives ``scan_en`` the shift mode's 10 ns into ``clk``, because it is held at 0 in functional operation and changes only while the chains shift at 100 MHz, which the shift mode times.
 
 
 Sizing
