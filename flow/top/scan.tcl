@@ -104,10 +104,15 @@ proc top_stitch_chains {block report_file} {
       set column [expr {$tile_index % 4}]
       set strip [lindex $strips [expr {4 * $column + ($tile_index >= 4 ? 2 : 0) + $c % 2}]]
       set tile_pin "u_tile_$tile_index/scan_out\[[expr {2 * ($c % 2) + 1}]\]"
+      # Timing-driven placement may have buffered the net, so walk back
+      # through buffers to the tile pin.
       set net [$scan_out getNet]
-      set drivers [expr {$net eq "NULL" ? {} : [$net getITerms]}]
-      if {[llength $drivers] != 1 || "[[[lindex $drivers 0] getInst] getName]/[[[lindex $drivers 0] getMTerm] getName]" ne $tile_pin} {
-        error "scan: scan_out\[$c\] is not driven by $tile_pin alone"
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      }
+      if {$driver eq "NULL" || "[[$driver getInst] getName]/[[$driver getMTerm] getName]" ne $tile_pin} {
+        error "scan: scan_out\[$c\] is not driven by $tile_pin"
       }
       set order [expr {$tile_index < 4 ? "-decreasing" : "-increasing"}]
       set flops [lmap flop [lsort -integer $order -index 2 $strip] { lindex $flop 0 }]
