@@ -17,8 +17,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # and repair hold against a delay that does not exist there.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
-# Set no load on the outputs. write_timing_model keeps it and adds it to
-# every load index of the clock-to-output tables.
+# Set no load on the outputs. write_timing_model counts it in every entry
+# of the clock-to-output tables, which made each entry about 14.5 ps slower at SS.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -141,6 +141,10 @@ set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram_256x128]
 set nominal [measure $inputs $outputs $clocks]
 
+# transition at the clock pins under the interface's driver
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports $clocks]
+set transitions [lmap clock $clocks { format "%s %.1f" $clock [get_property [get_ports $clock] slew_max] }]
+
 # abstract and netlist, the same at every corner
 if {$corner eq "SS"} {
   set block [ord::get_db_block]
@@ -289,7 +293,7 @@ foreach clock $clocks {
   lappend lines [format "%-8s %-5s %8s %8.1f %8.1f" $clock mean - \
     [dict get $variation $clock mean] [dict get $nominal $clock mean]]
 }
-lappend lines ""
+lappend lines "" "Transition at the clock pins with BUFx4_ASAP7_75t_R as driver (ps): [join $transitions {, }]" ""
 
 # sum up the largest optimism of each kind
 lassign [lmap kind {setup hold late early nominal} { tcl::mathfunc::max {*}[dict get $optimism $kind] }] \
