@@ -75,3 +75,22 @@ $(VIEWS_TILE_OUT)/dre_tile.gds: $(VIEWS_TILE_STAMPS)/handoff
 views: $(VIEWS_TOP_OUT)/dre.lef $(VIEWS_TOP_OUT)/dre.gds $(VIEWS_TILE_OUT)/dre_tile.gds
 	@echo "views: top in $(VIEWS_TOP_OUT), tile in $(VIEWS_TILE_LIBS) and $(VIEWS_TILE_OUT)"
 	@grep '^Optimism' $(VIEWS_REPORT)
+
+# Tables of the integration notes, from the views, the reports and the
+# sign-off results of the runs named here
+INTEGRATION_TOP_RUN ?= R08
+INTEGRATION_TOP_COMMIT ?= dea24aa
+INTEGRATION_TILE_RUN ?= R07
+INTEGRATION_TILE_COMMIT ?= 8de3e3c
+INTEGRATION_TOP_SIGNOFF ?= build/signoff/dre/report.json
+INTEGRATION_TILE_SIGNOFF ?= build/signoff/dre_tile/report.json
+
+.PHONY: integration-doc
+integration-doc:
+	python3 flow/integration_tables.py --doc doc/integration.rst \
+	  --top-views $(VIEWS_TOP_OUT) --tile-lef $(VIEWS_TILE_LIBS)/dre_tile.lef --views-report $(VIEWS_REPORT) \
+	  --floorplan runs/reports/dre/floorplan.txt --top-clock runs/reports/dre/clock.txt \
+	  --tile-clock runs/reports/dre_tile/clock.txt \
+	  --top-signoff $(INTEGRATION_TOP_SIGNOFF) --tile-signoff $(INTEGRATION_TILE_SIGNOFF) \
+	  --top-run $(INTEGRATION_TOP_RUN) --top-commit $(INTEGRATION_TOP_COMMIT) \
+	  --tile-run $(INTEGRATION_TILE_RUN) --tile-commit $(INTEGRATION_TILE_COMMIT)
