@@ -3,6 +3,7 @@
 
 set -u
 cd "$(dirname "$0")/.."
+export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 top=${VIEWS_TOP_OUT:-build/dre/views}
 tile=${VIEWS_TILE_OUT:-build/dre_tile/handoff}
 tile_libs=${VIEWS_TILE_LIBS:-build/dre_tile/views}
@@ -75,6 +76,21 @@ check() {
     missing=$(comm -3 <(lef_signals "$tile_libs/dre_tile.lef") <(lib_pins "$tile_lib") | wc -l)
     [ "$missing" -eq 0 ] || problem "dre_tile_$corner.lib: $missing pins differ from dre_tile.lef"
   done
+
+  # abstract and Liberty read back in OpenROAD
+  local readback
+  readback=$(TOP_VIEWS=$top openroad -no_init -no_splash -exit /dev/stdin 2>&1 <<'EOF'
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+read_lef $::env(TOP_VIEWS)/dre.lef
+foreach corner {ss tt ff} {
+  read_liberty $::env(TOP_VIEWS)/dre_$corner.lib
+}
+puts "readback: [llength [[[ord::get_db] findMaster dre] getMTerms]] pins, [llength [get_lib_cells */dre]] libraries"
+EOF
+  )
+  local expected=$(grep -c '^  PIN ' "$top/dre.lef")
+  grep -q "^readback: $expected pins, 3 libraries$" <<<"$readback" ||
+    problem "OpenROAD did not read dre.lef and the three Liberty files: $(grep -m1 -E 'ERROR|Error' <<<"$readback")"
 
   # netlists without taps and fill
   grep -q '^module dre (' "$top/dre.v" || problem "dre.v: no module dre"
@@ -171,6 +187,12 @@ rm "$scratch/corner_spef/top/dre_ff.spef"
 head -c 100000 "$top/dre_ss.spef" >"$scratch/corner_spef/top/dre_ff.spef"
 run fail corner_spef 'dre_ff.spef differs' "$scratch/corner_spef/top" "$scratch/corner_spef/tile" "$scratch/corner_spef/tile_libs" \
   "$scratch/corner_spef/report.txt"
+
+damage cut_lib
+rm "$scratch/cut_lib/top/dre_ff.lib"
+head -n 400 "$top/dre_ff.lib" >"$scratch/cut_lib/top/dre_ff.lib"
+run fail cut_lib 'OpenROAD did not read' "$scratch/cut_lib/top" "$scratch/cut_lib/tile" "$scratch/cut_lib/tile_libs" \
+  "$scratch/cut_lib/report.txt"
 
 damage off_view
 edit "$scratch/off_view/report.txt" 's/^\(Optimism of the view at TT .*without OCV within \)[0-9.]*/\125.3/'
