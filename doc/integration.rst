@@ -16,11 +16,10 @@ the top. The tables between the markers ``.. generated`` and ``.. end of
 generated`` are written by ``flow/integration_tables.py`` from the views,
 the reports and the sign-off results of those runs, and ``make
 integration-doc`` writes them again after a new run, whose name and commit
-are set in ``flow/views.mk``. The top is not signed
-off yet. Its full sign-off in R08 ended open, with setup 16.7 ps short at
-SS on one input path, the static drop over its share and the clock slew
-over its limit, and every figure of the top will change with the next
-run.
+are set in ``flow/views.mk``. The top is not signed off yet. Its full
+sign-off in R08 ended open, with setup 16.7 ps short at SS on one input
+path, the static drop over its share and the clock slew over its limit, and
+every figure of the top will change with the next run.
 
 Views
 =====
@@ -94,18 +93,17 @@ FF      19.7        17.9       17.6                         31.7                
 .. end of generated views
 
 You must therefore add your own margin at the block's ports. A late derate
-of 1.05 on cell delays covers the latest clock to output, because it
-applies to the views' clock-to-output arcs. It does not apply to their
-setup and hold arcs, which need the figures above as margin. A view holds
-one clock-to-output table, the latest path, so for hold at your receivers
-take the earliest output change from the output budget (below) rather than
-from the view. The tile's views keep no OCV either.
+of 1.05 on cell delays covers the latest clock to output to within 1 ps in
+R08, because it applies to the views' clock-to-output arcs. It does not
+apply to their setup and hold arcs, which need the figures above as margin.
+A view holds one clock-to-output table, the latest path, so for hold at
+your receivers take the earliest output change from the output budget
+(below) rather than from the view. The tile's views keep no OCV either.
 
-The views' clock tree paths give the earliest and the latest clock sink.
-At SS in R08 the latest is a tile's clock pin, ahead of the tile's own
-insertion. To
-balance your tree, use the registers' mean arrival in the clock section, not
-these paths.
+The views' clock tree paths give the earliest and the latest clock sink. At
+SS in R08 the latest is a tile's clock pin, ahead of the tile's own
+insertion. To balance your tree, use the registers' mean arrival in the
+clock section, not these paths.
 
 Outline and pins
 ================
