@@ -234,12 +234,12 @@ bands. The bank-0 pins take the west half of the edge, above the western
 SRAM pair of the column that holds bank 0 of both tiles, and the bank-1
 pins the east half, above the eastern pair. Read and write data alternate
 bit by bit, so that the two wires of a bit run side by side to the SRAM,
-and the request pins lie next to the middle. The settings, load,
-collector, clock, reset and scan pins form a narrow band at the middle of
-the edge, where the two pairs meet. Its wires reach the feeder's word bus
-and the collector buses, which run along the spine on M6 over the SRAMs.
-In MX the west-to-east order is kept, so the south tiles have the same
-order as the north ones.
+and the request pins lie next to the middle. The settings, load, collector,
+clock, reset and scan pins form a narrow band at the middle of the edge,
+where the two pairs meet. Its wires reach the feeder's word bus and the
+collector buses, which run along the spine on M6 over the SRAMs. In MX the
+west-to-east order is kept, so the south tiles have the same order as the
+north ones.
 
 .. generated tile pins
 
@@ -370,10 +370,10 @@ Clocks
 
 The pin table gives where ``clk`` and ``cfg_clk`` enter. In R08 ``clk``
 enters on the west edge level with the spine and ``cfg_clk`` on the north
-edge at the register port. The two clocks are asynchronous. The tree of ``clk`` drives the top's
-registers, the sixteen SRAMs and the eight tiles' clock pins, and each
-tile adds its own tree. The tree of ``cfg_clk`` drives only the register
-port's 40 registers.
+edge at the register port. The two clocks are asynchronous. The tree of
+``clk`` drives the top's registers, the sixteen SRAMs and the eight tiles'
+clock pins, and each tile adds its own tree. The tree of ``cfg_clk`` drives
+only the register port's 40 registers.
 
 .. generated clocks
 
@@ -505,8 +505,8 @@ minimum of 0 ps on an output means that it changes no sooner than the
 registers' mean clock arrival, which the block's hold checks guarantee at
 every corner. Every input, clocks included, is driven by
 ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The stream ports go
-straight into or come straight from a register. Shift mode runs both
-clocks at 10 ns, with ``scan_en`` free.
+straight into or come straight from a register. Shift mode runs both clocks
+at 10 ns, with ``scan_en`` free.
 
 Resets
 ======
@@ -554,10 +554,10 @@ Scan
 Every functional register is a scan flop. The top's RTL joins each
 ``scan_in[k]`` through two chains of a tile to ``scan_out[k]``, and the
 flow stitches the top's own registers into the chains by location. Both
-clocks shift at 100 MHz, and ``scan_en`` is both the shift enable and
-the test enable of every clock gate. Every stage inverts, because the kit's
-scan flop has only an inverted output. The pin table gives the scan
-ports' places.
+clocks shift at 100 MHz, and ``scan_en`` is both the shift enable and the
+test enable of every clock gate. Every stage inverts, because the kit's
+scan flop has only an inverted output. The pin table gives the scan ports'
+places.
 
 The top has 17 chains:
 
