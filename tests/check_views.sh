@@ -86,11 +86,50 @@ foreach corner {ss tt ff} {
   read_liberty $::env(TOP_VIEWS)/dre_$corner.lib
 }
 puts "readback: [llength [[[ord::get_db] findMaster dre] getMTerms]] pins, [llength [get_lib_cells */dre]] libraries"
+
+# time a wrapper around the block through the SS view, as an SoC would
+set buses {}
+foreach pin [get_lib_pins dre_ss/dre/*] {
+  set name [get_property $pin name]
+  set direction [get_property $pin direction]
+  if {$direction ni {input output}} continue
+  set bus [regsub {\[\d+\]$} $name {}]
+  set bit [expr {[regexp {\[(\d+)\]$} $name -> index] ? $index : -1}]
+  if {![dict exists $buses $bus] || $bit > [lindex [dict get $buses $bus] 1]} {
+    dict set buses $bus [list $direction $bit]
+  }
+}
+set wrapper [file tempfile path .v]
+puts $wrapper "module wrapper([join [dict keys $buses] {, }]);"
+dict for {bus shape} $buses {
+  lassign $shape direction high
+  puts $wrapper "  $direction [expr {$high >= 0 ? "\[$high:0\] " : ""}]$bus;"
+}
+puts $wrapper "  dre u_dre([join [lmap bus [dict keys $buses] { format ".%s(%s)" $bus $bus }] {, }]);"
+puts $wrapper "endmodule"
+close $wrapper
+read_liberty $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_verilog $path
+file delete $path
+link_design wrapper
+create_clock -name clk -period 941 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_input_delay -clock clk 420 [get_ports out_ready]
+set_output_delay -clock clk 610 [get_ports out_valid]
+foreach {kind arguments} {setup {-from out_ready} output {-to out_valid}} {
+  set end [lindex [find_timing_paths {*}$arguments -path_delay max] 0]
+  if {$end ne "" && [$end is_check] == ($kind eq "setup")} {
+    puts "wrapper: $kind timed"
+  }
+}
 EOF
   )
   local expected=$(grep -c '^  PIN ' "$top/dre.lef")
   grep -q "^readback: $expected pins, 3 libraries$" <<<"$readback" ||
     problem "OpenROAD did not read dre.lef and the three Liberty files: $(grep -m1 -E 'ERROR|Error' <<<"$readback")"
+  for kind in setup output; do
+    grep -q "^wrapper: $kind timed$" <<<"$readback" || problem "a wrapper around dre_ss.lib has no $kind path"
+  done
 
   # netlists without taps and fill
   grep -q '^module dre (' "$top/dre.v" || problem "dre.v: no module dre"
@@ -193,6 +232,11 @@ rm "$scratch/cut_lib/top/dre_ff.lib"
 head -n 400 "$top/dre_ff.lib" >"$scratch/cut_lib/top/dre_ff.lib"
 run fail cut_lib 'OpenROAD did not read' "$scratch/cut_lib/top" "$scratch/cut_lib/tile" "$scratch/cut_lib/tile_libs" \
   "$scratch/cut_lib/report.txt"
+
+damage lost_arc
+edit "$scratch/lost_arc/top/dre_ss.lib" '/pin("out_ready")/,/pin("out_valid")/s/related_pin : "clk"/related_pin : "cfg_clk"/'
+run fail lost_arc 'no setup path' "$scratch/lost_arc/top" "$scratch/lost_arc/tile" "$scratch/lost_arc/tile_libs" \
+  "$scratch/lost_arc/report.txt"
 
 damage off_view
 edit "$scratch/off_view/report.txt" 's/^\(Optimism of the view at TT .*without OCV within \)[0-9.]*/\125.3/'
