@@ -576,9 +576,10 @@ The top has 17 chains:
      - ``scan_in[16]``, the 40 ``cfg_clk`` registers, ``scan_out[16]``
      - 40
 
-A tile chain holds 1,096 to 1,098 flops (R07), and each top chain about a
-sixteenth of the top's 6,527 ``clk`` registers. In R08, stitched in an
-earlier order with part of the top's registers ahead of the tile, chains 0
-to 15 held 2,601 to 2,604 flops and all 17 shifted on the final netlist.
-No chain mixes the two clocks, and none ends on a synchronizer's first
-stage. In functional operation you must hold ``scan_en`` at 0.
+A tile chain holds 1,096 to 1,098 flops (R07), and each top chain also
+takes about a sixteenth of the top's 6,527 ``clk`` registers (R08). In
+R08, stitched in an earlier order with part of the top's registers ahead
+of the tile, chains 0 to 15 held 2,601 to 2,604 flops and all 17 shifted
+on the final netlist. No chain mixes the two clocks, and none ends on a
+synchronizer's first stage. In functional operation you must hold
+``scan_en`` at 0.
