@@ -511,11 +511,12 @@ at 10 ns, with ``scan_en`` free.
 Resets
 ======
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters only the first stage of a two-flop synchronizer in
-its own domain, and the wire from the pin to that stage is bounded to
-941 ps with no hold check. ``rst_n`` resets the whole ``clk`` domain,
-through a pipeline to the tiles, and ``cfg_rst_n`` only the ``cfg_clk`` side
-of the register port. The settings survive ``cfg_rst_n``.
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters
+only the first stage of a two-flop synchronizer in its own domain, and the
+wire from the pin to that stage is bounded to 941 ps with no hold check.
+``rst_n`` resets the whole ``clk`` domain, through a pipeline to the tiles,
+and ``cfg_rst_n`` only the ``cfg_clk`` side of the register port. The
+settings survive ``cfg_rst_n``.
 
 ==============  ========================  ====================  ============
 Reset           Minimum length            At nominal frequency  Clocks
