@@ -31,8 +31,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] SRAM and tile clock pins taken off clk"
 
 # List the register tree's nets with the SS arrival at their driver and its
-# place. Nets below a clock gate, the SRAM branches and the trunk are left
-# out, so that a tap is never gated and the trunk keeps its balance.
+# place. Nets below a clock gate, the SRAM branches, the trunk and the
+# tiles' and gates' chains are left out, so that a tap is never gated and the H and
+# the tiles keep their arrivals.
 proc register_taps {block micron} {
   sta::worst_slack_cmd max
   set taps {}
@@ -48,7 +49,7 @@ proc register_taps {block micron} {
       set out_net [$output getNet]
       if {$out_net eq "NULL" || [regexp {^clk_sram_} [$out_net getName]]} continue
       lappend pending $out_net
-      if {[string match clk_h_* [$out_net getName]]} continue
+      if {[regexp {^clk_(h|tile|gate|delay_tile|delay_gate)_} [$out_net getName]]} continue
       set arrival [clock_arrival [get_pins [$inst getName]/Y] ss]
       if {$arrival eq ""} continue
       lassign [$output getAvgXY] found x y
@@ -260,16 +261,6 @@ foreach {half strip_y} [list n $north_strip s $south_strip] {
 }
 puts "cts: H-tree of [llength $trunk_nets] buffers, [dict size $leaves] leaves"
 
-# Hang each tile's clock pin straight on its leaf, a few um away.
-foreach iterm $macro_clock_pins {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] ne "dre_tile"} continue
-  lassign [pin_location $iterm $micron] x y
-  set half [expr {$y > $centre_y ? "n" : "s"}]
-  set column [lsearch -real $columns $x]
-  $iterm connect [lindex [dict get $leaves $half$column] 0]
-}
-
 proc build_delay_chain {block micron master region leaf count x1 y1 final_net} {
   lassign $leaf net x0 y0
   for {set k 1} {$k <= $count} {incr k} {
@@ -298,6 +289,23 @@ proc destroy_delay_chain {block region count} {
   }
 }
 
+# Drive each tile's clock pin from its leaf through a fixed chain of three
+# delay buffers. The regions' chains are then long enough to give the clock
+# gates and SRAMs early taps.
+set tile_chain 3
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "dre_tile"} continue
+  lassign [pin_location $iterm $micron] x y
+  set half [expr {$y > $centre_y ? "n" : "s"}]
+  set region $half[lsearch -real $columns $x]
+  set net [odb::dbNet_create $block clk_tile_$region]
+  $net setSigType CLOCK
+  $iterm connect $net
+  set end_y [expr {$y + ($half eq "n" ? -1.0 : 1.0)}]
+  build_delay_chain $block $micron $delay_master tile_$region [dict get $leaves $region] $tile_chain $x $end_y $net
+}
+
 set delay_counts {}
 set region_nets {}
 set region_ends {}
@@ -311,7 +319,7 @@ dict for {region sinks} $region_sinks {
     $iterm disconnect
     $iterm connect $net
   }
-  set count 4
+  set count 6
   build_delay_chain $block $micron $delay_master $region [dict get $leaves $region] $count {*}$end $net
   dict set delay_counts $region $count
   dict set region_nets $region $net
@@ -371,7 +379,8 @@ proc region_error {block region_net tile_pin tile_delay} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net ne "NULL"} { lappend pending $out_net }
       } elseif {[string match SDFH* $master]} {
         set time [clock_arrival [get_pins [$inst getName]/CLK] ss]
         if {$time ne ""} { lappend times $time }
@@ -382,7 +391,7 @@ proc region_error {block region_net tile_pin tile_delay} {
   return [expr {[clock_arrival [get_pins $tile_pin] ss] + $tile_delay - $mean}]
 }
 
-set stage_delay 18.0
+set stage_delay 26.0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set rebuilt 0
   foreach iterm $macro_clock_pins {
@@ -406,62 +415,96 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -placement
 }
 
-# Move the clock gates to earlier taps. Each gate's clock pin must lead the
-# mean arrival of the ungated registers by the delay of the gate and the
-# tree below it.
-sta::worst_slack_cmd max
-set gated {}
-set ungated {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set time [clock_arrival [get_pins [$inst getName]/CLK] ss]
-  if {$time eq ""} continue
+# Give every clock gate a delay chain of its own from the leaf of its
+# region. A gate's registers must see the clock with the ungated registers,
+# so its chain is as long as the ungated mean leaves room for after the
+# gate's own delay and the tree below it. The chains are corrected from the
+# measured mean of each gate's registers.
+proc gate_means {block} {
+  sta::worst_slack_cmd max
+  set gated {}
+  set ungated {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set time [clock_arrival [get_pins [$inst getName]/CLK] ss]
+    if {$time eq ""} continue
 
-  # walk up the buffers to a clock gate or the root
-  set driver [[$clock_pin getNet] getFirstOutput]
-  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    # walk up the buffers to a clock gate or the root
+    set driver [[$clock_pin getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend gated [[$driver getInst] getName] $time
+    } else {
+      lappend ungated $time
+    }
   }
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    dict lappend gated [[$driver getInst] getName] $time
-  } else {
-    lappend ungated $time
+  set means [dict create {} [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]]
+  dict for {gate times} $gated {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
+  return $means
 }
-set ungated_mean [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
-puts [format "cts: %d ungated registers at %.1f ps mean (SS)" [llength $ungated] $ungated_mean]
-set taps [register_taps $block $micron]
-puts "cts: [dict size $taps] register tree nets can serve as taps"
-set targets {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gate_name [$inst getName]
-  set times [dict get $gated $gate_name]
-  set branch [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival [get_pins $gate_name/CLK] ss]}]
-  dict set targets $gate_name [expr {$ungated_mean - $branch}]
+
+set gate_stage 26.0
+set means [gate_means $block]
+set ungated_mean [dict get $means {}]
+puts [format "cts: ungated registers at %.1f ps mean (SS)" $ungated_mean]
+set gate_chains {}
+set gate_index 0
+dict for {gate_name gated_mean} $means {
+  if {$gate_name eq ""} continue
+  set clock_pin [[$block findInst $gate_name] findITerm CLK]
+  lassign [pin_location $clock_pin $micron] x y
+  set half [expr {$y > $centre_y ? "n" : "s"}]
+  set best 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $best])} {
+      set best $column
+    }
+  }
+  set leaf [dict get $leaves $half$best]
+  set leaf_time [clock_arrival [get_pins clk_h_$half$best/Y] ss]
+  set target [expr {$ungated_mean - ($gated_mean - [clock_arrival [get_pins $gate_name/CLK] ss])}]
+  set count [expr {max(1, round(($target - $leaf_time) / $gate_stage))}]
+  set net [odb::dbNet_create $block clk_gate_$gate_index]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  build_delay_chain $block $micron $delay_master gate_$gate_index $leaf $count $x [expr {$y + 1.0}] $net
+  dict set gate_chains $gate_name [list $gate_index $leaf $count $x [expr {$y + 1.0}] $net]
+  incr gate_index
+}
+detailed_placement
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set means [gate_means $block]
+  set ungated_mean [dict get $means {}]
+  set rebuilt 0
+  set errors {}
+  dict for {gate_name chain} $gate_chains {
+    lassign $chain index leaf count x y net
+    set error [expr {[dict get $means $gate_name] - $ungated_mean}]
+    lappend errors $error
+    set new_count [expr {max(1, $count - round($error / $gate_stage))}]
+    if {$new_count == $count} continue
+    destroy_delay_chain $block gate_$index $count
+    build_delay_chain $block $micron $delay_master gate_$index $leaf $new_count $x $y $net
+    dict set gate_chains $gate_name [list $index $leaf $new_count $x $y $net]
+    incr rebuilt
+  }
+  set errors [lsort -real $errors]
+  puts [format "cts: pass %d gated registers off the ungated mean %.1f ps by %.1f to %.1f ps, %d chains rebuilt" \
+    $pass $ungated_mean [lindex $errors 0] [lindex $errors end] $rebuilt]
+  if {!$rebuilt} break
+  detailed_placement
+  estimate_parasitics -placement
 }
 set hangers {}
-dict for {gate_name target} $targets {
-  set clock_pin [[$block findInst $gate_name] findITerm CLK]
-  set tap [nearest_tap $taps {*}[pin_location $clock_pin $micron] $target 100]
-  $clock_pin disconnect
-  $clock_pin connect [$block findNet $tap]
-  lappend hangers $gate_name/CLK $gate_name/CLK $target
-}
-estimate_parasitics -placement
-for {set pass 1} {$pass <= 2} {incr pass} {
-  puts "cts: pass $pass moved [refine_taps $block $micron $taps $hangers 100] clock gates"
-}
-sta::worst_slack_cmd max
-set errors {}
-foreach {pin_name input_name target} $hangers {
-  lappend errors [expr {[clock_arrival [get_pins $pin_name] ss] - $target}]
-}
-set errors [lsort -real $errors]
-puts [format "cts: clock gates off their targets by %.1f to %.1f ps" [lindex $errors 0] [lindex $errors end]]
 
 set register_mean [mean_clock_arrival clk ss]
 puts [format "cts: top registers at %.1f ps mean (SS), tile insertion %.1f ps" $register_mean $tile_delay]
