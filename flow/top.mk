@@ -37,7 +37,7 @@ $(TOP_STAMPS)/pdn: $(TOP_BUILD)/floorplan.odb FORCE
 $(TOP_STAMPS)/place: $(TOP_BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_SDC) $<
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) \
+	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) \
 	  $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $<
 $(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $<
@@ -64,6 +64,7 @@ $(TOP_BUILD)/place.odb: $(TOP_STAMPS)/place
 
 $(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/5_cts.log $(TOP_FLOW)/cts.tcl
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/5_cts_repair.log $(TOP_FLOW)/cts_repair.tcl
 
 $(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/6_route.log $(TOP_FLOW)/route.tcl

@@ -650,57 +650,6 @@ report_arrivals cts $reports/cts_arrivals_tree.txt $tile_delays
 report_corners "cts: before repair"
 puts "cts: tree stage took [expr {[clock seconds] - $stage_start}] s"
 
-# repair slew, capacitance and setup at SS
-set start [clock seconds]
-repair_design
-repair_timing -setup -repair_tns 100
-report_corners "cts: after setup repair"
-puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
-
-# Repair hold at both corners with a small margin for the routed wires. A
-# repair that runs out of buffers leaves the rest for the routed repair.
-set start [clock seconds]
-if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 30} message]} {
-  puts "cts: hold repair stopped: $message"
-}
-set hold_buffers 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} { incr hold_buffers }
-}
-report_corners "cts: after hold repair"
-puts "cts: hold repair took [expr {[clock seconds] - $start}] s, $hold_buffers hold buffers"
-
-# legalize
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-set results [report_corners "cts: legalized"]
-lappend results {*}[report_arrivals cts $reports/cts_arrivals.txt $tile_delays]
-
-# count cells and the tree
-set cells 0
-set clock_buffers 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-  incr cells
-  if {[regexp {^clk(buf|load|chain)} [$inst getName]]} { incr clock_buffers }
-}
-lappend results "placed_cells $cells" "clock_tree_cells $clock_buffers" "hold_buffers $hold_buffers" \
-  "run_time_s [expr {[clock seconds] - $stage_start}]"
-
-report_clock_skew -setup -digits 1 > $reports/cts_skew.txt
-report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
-report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.txt
-report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
-
-set report [open $reports/cts.txt w]
-puts $report [join $results \n]
-close $report
-puts "cts: [join $results {, }]"
-
-write_db $build/cts.odb
+# Save the tree. Repair runs in a session of its own, because repair_design
+# crashed on the timing graph left by the chains rebuilt above.
+write_db $build/cts_tree.odb
