@@ -1649,10 +1649,14 @@ module dre_tb;
     end
     $display("bench: %0d blocks and %0d beats checked, %0d register transfers, %0d dropped blocks, %0d beats taken during reset",
       board.blocks_checked, board.beats_checked, cfg_transfers, board.drops_total, lost_beats);
-    if (board.failures == 0) begin
+    if (bank_reads_checked + bank_reads_skipped != 0) begin
+      $display("bench: %0d bank reads captured %0d cycles after their request, %0d near a reset not judged",
+        bank_reads_checked, BANK_READ_CYCLES, bank_reads_skipped);
+    end
+    if (board.failures + monitor_failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d failures in test %s", board.failures, test_name);
+      $display("BENCH FAIL %0d failures in test %s", board.failures + monitor_failures, test_name);
     end
     $finish;
   endtask

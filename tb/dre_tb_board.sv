@@ -19,6 +19,56 @@ package dre_tb_board;
 
   localparam int MAX_FAILURES = 20;
 
+  // bank timing of the interface and bound of the specification, in clk cycles
+  localparam int BANK_READ_CYCLES = 3;
+  localparam int BANK_READ_BOUND = 5;
+
+  // SRAM reads, shared with the bank read monitors of tb/dre_tb_bank_reads.sv
+  typedef struct {
+    longint clock_edge;
+    logic [BANK_ADDR_BITS-1:0] address;
+    word_t word;
+  } bank_read_t;
+
+  bank_read_t sram_reads [2*TILES][$];
+  bit bank_watched [2*TILES] = '{default: 1'b0};
+  bit bank_recorded [2*TILES] = '{default: 1'b0};
+  longint bank_reads_checked = 0;
+  longint bank_reads_skipped = 0;
+  int monitor_failures = 0;
+
+  function automatic void monitor_fail(input string message);
+    monitor_failures++;
+    $display("BENCH FAIL %s (%0t)", message, $realtime);
+    if (monitor_failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL stopped after %0d monitor failures", monitor_failures);
+      $finish;
+    end
+  endfunction
+
+  // number after a name in a hierarchical path, as 3 in dut.u_tile_3.u_bank_port
+  function automatic int index_after(input string path, input string name);
+    int value;
+    int digits;
+    for (int i = 0; i + name.len() <= path.len(); i++) begin
+      if (path.substr(i, i + name.len() - 1) == name) begin
+        value = 0;
+        digits = 0;
+        for (int j = i + name.len(); j < path.len(); j++) begin
+          if (path[j] < "0" || path[j] > "9") begin
+            break;
+          end
+          value = value * 10 + int'(path[j] - "0");
+          digits++;
+        end
+        if (digits > 0) begin
+          return value;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
   // feeder model, settings model and per-tile scoreboard
   class tb_board;
     longint cycle;
