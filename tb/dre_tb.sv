@@ -1107,6 +1107,31 @@ module dre_tb;
     end
   endtask
 
+  // Drop a block a few clk cycles after an ERRORS write was performed, while
+  // its handshake still runs. The clk side performs a write once, at most four
+  // clk cycles after xreq rises, so the count must keep the drop.
+  task automatic drop_after_clear();
+    block_data beats;
+    beats = new();
+    beats.make(PATTERN_RANDOM, -1);
+    /* verilator unroll_disable */
+    for (int offset = 4; offset <= 8; offset++) begin
+      send_beats(beats, 5, -1);
+      wait_input_idle(2000);
+      fork
+        cfg_write(ADDR_ERRORS, 16'h0000);
+        begin
+          // cfg_req at the first cfg_clk edge, hold registers at the second, xreq at the third
+          repeat (3) @(posedge cfg_clk);
+          repeat (offset) @(posedge clk);
+          send_beats(beats, 1, 0);
+        end
+      join
+      board.errors_model = 1;
+      check_errors($sformatf("after a block dropped %0d clk cycles into an ERRORS write", offset));
+    end
+  endtask
+
   task automatic test_malformed();
     block_data beats;
     int expected_blocks;
@@ -1155,6 +1180,7 @@ module dre_tb;
     send_pattern(PATTERN_SCENE, -1);
     wait_drained(30000);
     check_errors("after one more early in_last");
+    drop_after_clear();
 
     // let any output of the dropped blocks appear
     wait_cycles(4500);
