@@ -72,8 +72,8 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks clk]
 
 # scan_en reaches the cfg_clk registers too, which have no common period
-# with clk. Bound its wire to one clk period, as at the other crossings.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en] -to [get_clocks cfg_clk]
+# with clk. Give it the shift period there as well, for the same reason.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # Skip hold there, which shift mode times with both clocks at 100 MHz.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]

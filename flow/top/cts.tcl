@@ -202,7 +202,7 @@ puts [format "cts: H-tree centre (%.1f, %.1f), strips at y %.1f and %.1f" $centr
 # the clock when the tile's registers do, the tile's own insertion after its
 # pin. The chain runs from the leaf to the sinks' centre.
 set tile_delay [tile_insertion $::env(TOP_TILE_LIB)]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set region_sinks {}
 foreach iterm [$port_net getITerms] {
   lassign [pin_location $iterm $micron] x y
