@@ -25,6 +25,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
+# The tile's views hold one clock-to-output table, from its latest path, and
+# flat timing finds the earliest up to 25 ps sooner at SS. Derate the tiles'
+# arcs early by a further 10%, so that hold repair leaves that margin on the
+# paths out of a tile.
+set_timing_derate -early 0.85 -cell_delay [get_lib_cells */dre_tile]
+
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
