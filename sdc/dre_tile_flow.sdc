@@ -26,3 +26,9 @@ set_input_delay {*}$outside -max 450 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Give scan_en the shift mode's period. It is held at 0 in functional
+# operation and changes only while the chains shift at 100 MHz, which the
+# shift mode times, so a single 941 ps cycle would only deepen its tree.
+# Hold keeps its budget, since shift hold is the same at any period.
+set_max_delay 10000 -from [get_ports scan_en]
