@@ -158,6 +158,10 @@ module dre_tb;
   int acks_this_request = 0;
   int cfg_transfers = 0;
 
+  // access raised inside a long rst_n
+  bit long_reset_released = 1'b0;
+  bit long_reset_finished = 1'b0;
+
   // case files
   in_beat_t file_beats [BEATS_PER_BLOCK];
   out_beat_t file_result [OUT_BEATS_PER_BLOCK];
@@ -452,6 +456,18 @@ module dre_tb;
     board.readback(address, data);
   endtask
 
+  // read THRESHOLD, which must hold one of two values
+  task automatic expect_threshold(input logic [15:0] first, input logic [15:0] second, input string what, output logic [15:0] data);
+    cfg_read_setting(ADDR_THRESHOLD, data);
+    if (data !== first && data !== second) begin
+      if (first == second) begin
+        fail($sformatf("THRESHOLD reads %04h %s, expected %04h", data, what, first));
+      end else begin
+        fail($sformatf("THRESHOLD reads %04h %s, expected %04h or %04h", data, what, first, second));
+      end
+    end
+  endtask
+
   // write every setting that may differ
   task automatic set_settings(input settings_t settings);
     settings_t current;
@@ -578,6 +594,15 @@ module dre_tb;
     #(length);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+  endtask
+
+  // minimum reset of rst_n (kind 0), cfg_rst_n (1) or both (2)
+  task automatic reset_pulse(input int kind);
+    case (kind)
+      0: core_reset_pulse(reset_min_ns);
+      1: cfg_reset_pulse(reset_min_ns);
+      default: both_reset_pulse(reset_min_ns);
+    endcase
   endtask
 
   // start at a random point inside a cfg_clk cycle
@@ -1085,11 +1110,15 @@ module dre_tb;
   endtask
 
   // malformed blocks
-  task automatic check_errors(input string what);
-    logic [15:0] data;
+  task automatic read_when_idle(input logic [3:0] address, output logic [15:0] data);
     wait_input_idle(20000);
     wait_cycles(20);
-    cfg_read(ADDR_ERRORS, data);
+    cfg_read(address, data);
+  endtask
+
+  task automatic check_errors(input string what);
+    logic [15:0] data;
+    read_when_idle(ADDR_ERRORS, data);
     if (data !== 16'(board.errors_model)) begin
       fail($sformatf("%s: ERRORS reads %0d, expected %0d", what, data, board.errors_model));
     end else begin
@@ -1099,9 +1128,7 @@ module dre_tb;
 
   task automatic check_discarding(input bit expected);
     logic [15:0] data;
-    wait_input_idle(20000);
-    wait_cycles(20);
-    cfg_read(ADDR_STATUS, data);
+    read_when_idle(ADDR_STATUS, data);
     if (data[8] !== expected || data[15:9] !== 7'd0) begin
       fail($sformatf("STATUS reads %04h, discarding bit expected %0d", data, expected));
     end
@@ -1235,10 +1262,7 @@ module dre_tb;
         core_reset_pulse(150 * period_ns);
       end
     join
-    cfg_read_setting(ADDR_THRESHOLD, data);
-    if (data !== 16'h0020 && data !== 16'h02aa) begin
-      fail($sformatf("THRESHOLD reads %04h after rst_n during a write", data));
-    end
+    expect_threshold(16'h0020, 16'h02aa, "after rst_n during a write", data);
     cfg_expect(ADDR_STEP, 16'h0000, "STEP after rst_n");
     cfg_expect(ADDR_BYPASS, 16'h0000, "BYPASS after rst_n");
     while (board.errors_model == 0 && in_queue.size() != 0) begin
@@ -1278,10 +1302,7 @@ module dre_tb;
         cfg_reset_pulse(reset_min_ns + 20.0);
       end
     join
-    cfg_read_setting(ADDR_THRESHOLD, data);
-    if (data !== new_threshold) begin
-      fail($sformatf("THRESHOLD reads %04h after a held write through cfg_rst_n, expected %04h", data, new_threshold));
-    end
+    expect_threshold(new_threshold, new_threshold, "after a held write through cfg_rst_n", data);
 
     // cfg_rst_n while a write is in flight, request dropped
     old_threshold = data;
@@ -1301,10 +1322,7 @@ module dre_tb;
     board.end_write();
     #(reset_min_ns + 10.0);
     cfg_rst_n = 1'b1;
-    cfg_read_setting(ADDR_THRESHOLD, data);
-    if (data !== old_threshold && data !== new_threshold) begin
-      fail($sformatf("THRESHOLD reads %04h after cfg_rst_n, expected %04h or %04h", data, old_threshold, new_threshold));
-    end
+    expect_threshold(old_threshold, new_threshold, "after cfg_rst_n", data);
     $display("reset: THRESHOLD reads %04h after the interrupted write", data);
 
     ready_mode = READY_HIGH;
@@ -1316,10 +1334,7 @@ module dre_tb;
     cfg_write(ADDR_THRESHOLD, 16'h0abc);
     cfg_write(ADDR_STEP, 16'h0002);
     access_in_long_reset(1'b1, ADDR_THRESHOLD, 16'h0133, data);
-    cfg_read_setting(ADDR_THRESHOLD, data);
-    if (data !== 16'h0133) begin
-      fail($sformatf("THRESHOLD reads %04h after a write raised inside rst_n, expected 0133", data));
-    end
+    expect_threshold(16'h0133, 16'h0133, "after a write raised inside rst_n", data);
     cfg_expect(ADDR_STEP, 16'h0000, "STEP after a write raised inside rst_n");
     cfg_expect(ADDR_ERRORS, 16'h0000, "ERRORS after a write raised inside rst_n");
 
@@ -1333,16 +1348,38 @@ module dre_tb;
     $display("reset: %0d blocks checked", board.blocks_checked);
   endtask
 
+  // watch cfg_ack for some edges of one clock after rst_n rises
+  task automatic watch_ack_low(input bit on_cfg_clk, input int edges);
+    int after;
+    after = 0;
+    while (after < edges && !long_reset_finished) begin
+      if (on_cfg_clk) begin
+        @(posedge cfg_clk);
+      end else begin
+        @(posedge clk);
+      end
+      if (cfg_ack === 1'b1) begin
+        if (long_reset_released) begin
+          fail($sformatf("cfg_ack is 1 at %s edge %0d after rst_n rose (request raised inside the reset)", on_cfg_clk ? "cfg_clk" : "clk", after + 1));
+        end else begin
+          fail("cfg_ack is 1 while rst_n is low (request raised inside the reset)");
+        end
+        break;
+      end
+      if (long_reset_released) begin
+        after++;
+      end
+    end
+  endtask
+
   // Hold rst_n low with cfg_rst_n high and raise one access well inside the reset. cfg_ack
   // changes only on cfg_clk, and xack cannot rise before rst_n does, so cfg_ack must still
   // read 0 at the second cfg_clk edge after the release (and for a few clk cycles).
   task automatic access_in_long_reset(input bit write, input logic [3:0] address, input logic [15:0] data, output logic [15:0] read_data);
     realtime release_time;
-    bit released;
-    bit finished;
     bit acknowledged;
-    released = 1'b0;
-    finished = 1'b0;
+    long_reset_released = 1'b0;
+    long_reset_finished = 1'b0;
     wait_input_idle(20000);
     avoid_clk_edge();
     rst_n = 1'b0;
@@ -1353,74 +1390,38 @@ module dre_tb;
         avoid_clk_edge();
         rst_n = 1'b1;
         release_time = $realtime;
-        released = 1'b1;
+        long_reset_released = 1'b1;
       end
       begin
         wait_cycles(LONG_RESET_REQUEST_CYCLES);
         cfg_access(write, address, data, read_data, acknowledged);
-        finished = 1'b1;
+        long_reset_finished = 1'b1;
       end
-      begin
-        int after;
-        after = 0;
-        while (after < ACK_HOLD_CLK_CYCLES && !finished) begin
-          @(posedge clk);
-          if (cfg_ack === 1'b1) begin
-            fail($sformatf("cfg_ack is 1 %0s (request raised inside the reset)", released ? "right after rst_n rose" : "while rst_n is low"));
-            break;
-          end
-          if (released) begin
-            after++;
-          end
-        end
-      end
-      begin
-        int after;
-        after = 0;
-        while (after < ACK_HOLD_CFG_EDGES && !finished) begin
-          @(posedge cfg_clk);
-          if (cfg_ack === 1'b1) begin
-            if (released) begin
-              fail($sformatf("cfg_ack is 1 at cfg_clk edge %0d after rst_n rose (request raised inside the reset)", after + 1));
-            end else begin
-              fail("cfg_ack is 1 while rst_n is low (request raised inside the reset)");
-            end
-            break;
-          end
-          if (released) begin
-            after++;
-          end
-        end
-      end
+      watch_ack_low(1'b0, ACK_HOLD_CLK_CYCLES);
+      watch_ack_low(1'b1, ACK_HOLD_CFG_EDGES);
     join
-    if (acknowledged && released) begin
+    if (acknowledged && long_reset_released) begin
       $display("reset: handshake done %0.1f ns after rst_n rose", $realtime - release_time);
     end
   endtask
 
   // minimum resets from a random state and across one transfer
+  task automatic reset_into_transfer(input int kind, input int offset);
+    @(posedge cfg_clk);
+    repeat (offset) @(posedge cfg_clk);
+    cfg_cycle_offset();
+    reset_pulse(kind);
+  endtask
+
   task automatic sweep_step(input int kind, input int offset, input logic [15:0] old_value, input logic [15:0] new_value, output logic [15:0] final_value);
     logic [15:0] data;
     fork
       cfg_write(ADDR_THRESHOLD, new_value);
-      begin
-        @(posedge cfg_clk);
-        repeat (offset) @(posedge cfg_clk);
-        cfg_cycle_offset();
-        case (kind)
-          0: core_reset_pulse(reset_min_ns);
-          1: cfg_reset_pulse(reset_min_ns);
-          default: both_reset_pulse(reset_min_ns);
-        endcase
-      end
+      reset_into_transfer(kind, offset);
     join
-    cfg_read_setting(ADDR_THRESHOLD, data);
-    if (kind == 1 && data !== new_value) begin
-      fail($sformatf("cfg_rst_n at cycle %0d of a write: THRESHOLD reads %04h, expected %04h", offset, data, new_value));
-    end
-    if (kind != 1 && data !== old_value && data !== new_value) begin
-      fail($sformatf("reset kind %0d at cycle %0d of a write: THRESHOLD reads %04h, expected %04h or %04h", kind, offset, data, old_value, new_value));
-    end
+    // a write held through cfg_rst_n alone is performed after it
+    expect_threshold(kind == 1 ? new_value : old_value, new_value,
+      $sformatf("after reset kind %0d at cycle %0d of a write", kind, offset), data);
     final_value = data;
   endtask
 
@@ -1431,16 +1432,7 @@ module dre_tb;
     cfg_expect(ADDR_GEOMETRY, GEOMETRY_VALUE, "GEOMETRY before a read across a reset");
     fork
       cfg_access(1'b0, ADDR_ID, '0, data, acknowledged);
-      begin
-        @(posedge cfg_clk);
-        repeat (offset) @(posedge cfg_clk);
-        cfg_cycle_offset();
-        case (kind)
-          0: core_reset_pulse(reset_min_ns);
-          1: cfg_reset_pulse(reset_min_ns);
-          default: both_reset_pulse(reset_min_ns);
-        endcase
-      end
+      reset_into_transfer(kind, offset);
     join
     if (acknowledged && data !== ID_VALUE) begin
       fail($sformatf("reset kind %0d at cycle %0d of a read: ID reads %04h, expected %04h", kind, offset, data, ID_VALUE));
@@ -1479,11 +1471,7 @@ module dre_tb;
           repeat (tb_random::below(6)) @(posedge cfg_clk);
           cfg_cycle_offset();
           $display("minreset: reset kind %0d at cycle %0d in traffic", kind, cycle);
-          case (kind)
-            0: core_reset_pulse(reset_min_ns);
-            1: cfg_reset_pulse(reset_min_ns);
-            default: both_reset_pulse(reset_min_ns);
-          endcase
+          reset_pulse(kind);
         end
       join
       cfg_read_setting(ADDR_THRESHOLD, data);

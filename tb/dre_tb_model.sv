@@ -45,6 +45,17 @@ package dre_tb_model;
     return $sformatf("%0d %0d %0d %0d", beat[9:0], beat[19:10], beat[29:20], beat[39:30]);
   endfunction
 
+  // hold a value inside 0 .. high
+  function automatic int saturate(input int value, input int high);
+    if (value < 0) begin
+      return 0;
+    end
+    if (value > high) begin
+      return high;
+    end
+    return value;
+  endfunction
+
   // random numbers (xorshift, seeded from +seed)
   class tb_random;
     static int unsigned state = 32'h2545_f491;
@@ -156,13 +167,7 @@ package dre_tb_model;
           PATTERN_IMPULSES: value = (tb_random::below(16) == 0) ? 1023 : level_a;
           default: value = (column * 16 + row * 5) % 1024;
         endcase
-        if (value < 0) begin
-          value = 0;
-        end
-        if (value > 1023) begin
-          value = 1023;
-        end
-        set_pixel(pixel, value, (weight_value < 0) ? tb_random::below(16) : weight_value);
+        set_pixel(pixel, saturate(value, 1023), (weight_value < 0) ? tb_random::below(16) : weight_value);
       end
     endfunction
   endclass
@@ -252,21 +257,13 @@ package dre_tb_model;
             int up;
             int divergence;
             int product;
-            int value;
             right = (column == BLOCK_WIDTH - 1) ? 0 : clamp(iterate[row][column + 1] - iterate[row][column], threshold);
             left = (column == 0) ? 0 : clamp(iterate[row][column] - iterate[row][column - 1], threshold);
             down = clamp(iterate[row + 1][column] - iterate[row][column], threshold);
             up = clamp(iterate[row][column] - iterate[row - 1][column], threshold);
             divergence = right - left + down - up;
             product = divergence * step * weight[row][column];
-            value = iterate[row][column] + ((product + 2048) >>> 12);
-            if (value < 0) begin
-              value = 0;
-            end
-            if (value > 4095) begin
-              value = 4095;
-            end
-            updated[row][column] = value;
+            updated[row][column] = saturate(iterate[row][column] + ((product + 2048) >>> 12), 4095);
           end
         end
         /* verilator unroll_disable */
@@ -287,10 +284,7 @@ package dre_tb_model;
           int value;
           pixel = index * BEAT_PIXELS + i;
           value = (iterate[HALO + pixel / OUT_WIDTH][HALO + pixel % OUT_WIDTH] + 2) >> 2;
-          if (value > 1023) begin
-            value = 1023;
-          end
-          beat[i * LUMA_BITS +: LUMA_BITS] = LUMA_BITS'(value);
+          beat[i * LUMA_BITS +: LUMA_BITS] = LUMA_BITS'(saturate(value, 1023));
         end
         image[slot][index] = beat;
       end
