@@ -47,6 +47,9 @@ Records:
   ``signoff/pending`` and the own checks on both final databases.
 - ``reports/``: the own reports on the final databases, each naming the
   script and the database it was made from.
+- ``r09-verification.rst``: the bank read monitor, the top's ``xack``
+  survivor caught, the tile's survivors shown equivalent at the top's ports,
+  and the testbench folded.
 
 RTL freeze
 ==========
