@@ -223,6 +223,40 @@ if {$level eq "top"} {
   }
   lappend lines ""
 
+  # Split the top registers by whether a clock gate lies on their branch,
+  # since a gated register must arrive with its ungated neighbours.
+  set block [ord::get_db_block]
+  set split [dict create gated {} ungated {}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set kind [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] ? "gated" : "ungated"}]
+    dict lappend split $kind [$inst getName]
+  }
+  lappend lines "Top registers with and without a clock gate on their branch (ps)" ""
+  lappend lines [format "%-6s %-10s %6s %8s %8s %8s %8s" corner group pins min mean max spread]
+  foreach corner $corners {
+    foreach kind {ungated gated} {
+      set times {}
+      foreach name [dict get $split $kind] {
+        set time [clock_arrival [get_pins $name/CLK] $corner]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {![llength $times]} {
+        error "clock_report: no clk arrives at the $kind registers"
+      }
+      lassign [statistics $times] count low mean high
+      lappend lines [format "%-6s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $corner $kind $count $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  lappend lines ""
+
   # list each tile against the top registers' mean
   lappend lines "Tile registers against the top registers' mean (ps)" ""
   lappend lines [format "%-12s %-6s %9s %10s %10s %8s" tile corner "clock pin" insertion registers offset]

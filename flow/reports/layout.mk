@@ -8,7 +8,7 @@ REPORT_OPENROAD = DAMAGE= $(OPENROAD) -no_init -no_splash -threads 1 -exit
 # settings of the top library script, on one thread
 REPORT_TOP_ENV = TOP_THREADS=1 TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB)
 
-# Run all four reports before the target fails, so that every report is
+# Run all five reports before the target fails, so that every report is
 # written even when an earlier one is over a limit.
 .PHONY: reports-layout
 reports-layout: $(KIT_LIBS)
@@ -22,4 +22,6 @@ reports-layout: $(KIT_LIBS)
 	  $(REPORT_OPENROAD) -log $(TOP_LOGS)/report_vt_mix.log flow/reports/vt_mix.tcl || status=1; \
 	LEVEL=dre REPORT_DB=$(TOP_REPORT_DB) REPORT_FILE=$(LAYOUT_REPORTS)/dre/floorplan.txt $(REPORT_TOP_ENV) \
 	  $(REPORT_OPENROAD) -log $(TOP_LOGS)/report_floorplan.log flow/reports/floorplan_report.tcl || status=1; \
+	REPORT_DB=$(TOP_REPORT_DB) REPORT_FILE=$(LAYOUT_REPORTS)/dre/hold_buffers.txt $(REPORT_TOP_ENV) \
+	  $(REPORT_OPENROAD) -log $(TOP_LOGS)/report_hold_buffers.log flow/reports/hold_buffers.tcl || status=1; \
 	exit $$status

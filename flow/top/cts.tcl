@@ -175,6 +175,8 @@ foreach iterm $macro_clock_pins {
     set spine_top [expr {max($spine_top, [$box yMax] / double($micron))}]
   } else {
     dict set tile_pins [$inst getName] [pin_location $iterm $micron]
+    set west_edge [expr {min([info exists west_edge] ? $west_edge : 1e9, [$box xMin] / double($micron))}]
+    set east_edge [expr {max([info exists east_edge] ? $east_edge : 0, [$box xMax] / double($micron))}]
   }
 }
 set north_strip 0
@@ -213,7 +215,10 @@ foreach iterm [$port_net getITerms] {
       set best $column
     }
   }
-  dict lappend region_sinks $half$best $iterm
+  # The end zones beyond the tiles get regions of their own, since their
+  # registers lie far from the column's.
+  set zone [expr {$x < $west_edge || $x > $east_edge ? "x" : ""}]
+  dict lappend region_sinks $half$best$zone $iterm
 }
 
 # Place a clock buffer driven by a net, and return the net that it drives.
@@ -320,7 +325,7 @@ dict for {region sinks} $region_sinks {
     $iterm connect $net
   }
   set count 6
-  build_delay_chain $block $micron $delay_master $region [dict get $leaves $region] $count {*}$end $net
+  build_delay_chain $block $micron $delay_master $region [dict get $leaves [string range $region 0 1]] $count {*}$end $net
   dict set delay_counts $region $count
   dict set region_nets $region $net
   dict set region_ends $region $end
@@ -364,10 +369,10 @@ set ::clock_tree_built 1
 top_read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Match each region's registers to its tile's. The tile's registers see the
-# clock the tile's own insertion after its pin, so each delay chain is made
-# longer or shorter by the error, a stage at a time.
-proc region_error {block region_net tile_pin tile_delay} {
+# Match each region's registers to the tiles'. The tiles' registers see the
+# clock the tile's own insertion after their pins, so each delay chain is
+# made longer or shorter by the error, a stage at a time.
+proc region_mean {region_net} {
   sta::worst_slack_cmd max
   set times {}
   set pending [list $region_net]
@@ -387,26 +392,36 @@ proc region_error {block region_net tile_pin tile_delay} {
       }
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [expr {[clock_arrival [get_pins $tile_pin] ss] + $tile_delay - $mean}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# the mean arrival at the tiles' registers
+proc tile_register_mean {macro_clock_pins tile_delay} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach iterm $macro_clock_pins {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "dre_tile"} {
+      lappend times [expr {[clock_arrival [get_pins [$inst getName]/clk] ss] + $tile_delay}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 set stage_delay 26.0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set rebuilt 0
-  foreach iterm $macro_clock_pins {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne "dre_tile"} continue
-    lassign [pin_location $iterm $micron] x y
-    set region [expr {$y > $centre_y ? "n" : "s"}][lsearch -real $columns $x]
-    set error [region_error $block [dict get $region_nets $region] [$inst getName]/clk $tile_delay]
+  set target [tile_register_mean $macro_clock_pins $tile_delay]
+  dict for {region net} $region_nets {
+    set error [expr {$target - [region_mean $net]}]
     set count [dict get $delay_counts $region]
     set new_count [expr {max(1, $count + round($error / $stage_delay))}]
-    puts [format "cts: pass %d region %s registers %.1f ps off %s, chain %d -> %d" $pass $region [expr {-$error}] [$inst getName] $count $new_count]
+    puts [format "cts: pass %d region %s registers %.1f ps off the tiles' %.1f ps, chain %d -> %d" \
+      $pass $region [expr {-$error}] $target $count $new_count]
     if {$new_count == $count} continue
     lassign [dict get $region_ends $region] end_x end_y
     destroy_delay_chain $block $region $count
-    build_delay_chain $block $micron $delay_master $region [dict get $leaves $region] $new_count $end_x $end_y [dict get $region_nets $region]
+    build_delay_chain $block $micron $delay_master $region [dict get $leaves [string range $region 0 1]] $new_count $end_x $end_y $net
     dict set delay_counts $region $new_count
     incr rebuilt
   }

@@ -11,6 +11,11 @@ top_read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set stage_start [clock seconds]
+
+# reorder the scan chains by clock net
+source [file dirname [info script]]/scan.tcl
+top_reorder_chains $block $reports/scan_chains_reordered.txt
+estimate_parasitics -placement
 set tile_delays [dict create ss [tile_insertion $::env(TOP_TILE_LIB)] ff [tile_insertion $::env(TOP_TILE_FAST_LIB)]]
 
 # repair slew, capacitance and setup at SS

@@ -155,3 +155,153 @@ proc top_stitch_chains {block report_file} {
   puts $report [join $lines \n]
   close $report
 }
+
+# the flops that a net reaches through buffers, and whether it reaches the port
+proc scan_next {net port_name} {
+  set flops {}
+  set at_port 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getName] eq $port_name} { set at_port 1 }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[string match BUF* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      }
+    }
+  }
+  return [list $flops $at_port]
+}
+
+# Reorder the top's flops of every chain once the tree is built, so that
+# each run of neighbours shares a clock net. Neighbours on different
+# branches of the tree need hold buffers on their short scan paths. The
+# chain keeps its flops, its start and its end.
+proc top_reorder_chains {block report_file} {
+  set micron [$block getDbUnitsPerMicron]
+  set lines {}
+  set total_groups 0
+  for {set c 0} {$c < 17} {incr c} {
+    set port_name "scan_out\[$c\]"
+    if {$c < 16} {
+      set tile [$block findInst u_tile_[expr {$c / 2}]]
+      set start_net [[$tile findITerm "scan_out\[[expr {2 * ($c % 2) + 1}]\]"] getNet]
+      lassign [[$tile findITerm "scan_out\[[expr {2 * ($c % 2) + 1}]\]"] getAvgXY] found x y
+    } else {
+      set start_net [[$block findBTerm "scan_in\[$c\]"] getNet]
+      set box [[$block findBTerm "scan_in\[$c\]"] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+
+    # follow the chain from its start to scan_out
+    set chain {}
+    set net $start_net
+    while 1 {
+      lassign [scan_next $net $port_name] next at_port
+      if {$at_port && ![llength $next]} break
+      if {[llength $next] != 1 || $at_port} {
+        error "scan: chain $c branches after [llength $chain] flops"
+      }
+      set flop [lindex $next 0]
+      lappend chain $flop
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        error "scan: chain $c ends at [$flop getName] before $port_name"
+      }
+    }
+
+    # group the flops by the clock net at their pin
+    set groups {}
+    foreach flop $chain {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+
+    # visit the groups nearest first, and each group's flops nearest first
+    set order {}
+    while {[dict size $groups]} {
+      set best_group ""
+      set best_distance 1e18
+      dict for {clock_net flops} $groups {
+        foreach flop $flops {
+          lassign [$flop getLocation] fx fy
+          set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_group $clock_net
+          }
+        }
+      }
+      set left [dict get $groups $best_group]
+      dict unset groups $best_group
+      while {[llength $left]} {
+        set best 0
+        set best_distance 1e18
+        for {set k 0} {$k < [llength $left]} {incr k} {
+          lassign [[lindex $left $k] getLocation] fx fy
+          set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+          if {$distance < $best_distance} {
+            set best $k
+            set best_distance $distance
+          }
+        }
+        set flop [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order $flop
+        lassign [$flop getLocation] x y
+      }
+    }
+    if {[string match *stage_first* [[lindex $order end] getName]]} {
+      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+
+    # rewire the scan inputs and the port in the new order
+    set net $start_net
+    foreach flop $order {
+      set scan_input [$flop findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $net
+      set net [scan_output_net $block [$flop findITerm QN] "[$flop getName]_scan"]
+    }
+    set port [$block findBTerm $port_name]
+    $port disconnect
+    $port connect $net
+    set group_count [llength [lsort -unique [lmap flop $order { [[$flop findITerm CLK] getNet] getName }]]]
+    incr total_groups $group_count
+    lappend lines "chain $c top_flops [llength $order] clock_nets $group_count last [[lindex $order end] getName]"
+  }
+
+  # remove the buffers that the old order left without a load
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || [$out getSigType] eq "CLOCK"} continue
+      set loads 0
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads || [llength [$out getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+      set again 1
+    }
+  }
+  puts "scan: chains reordered by clock net, $total_groups runs in all, $removed unloaded buffers removed"
+  set report [open $report_file w]
+  puts $report [join $lines \n]
+  close $report
+}
