@@ -50,6 +50,9 @@ check lock signoff lock
 check signoff_tile signoff run signoff/dre_tile.toml --only lock,design,bench,coverage,mutants --out build/tests/signoff_tile -j "$threads"
 check signoff_top signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants --out build/tests/signoff_top -j "$threads"
 
+# bank read latency in every tile, which must also catch a late capture
+check bank_reads env THREADS="$threads" tb/bank_reads.sh
+
 # tile flow through global placement, with its own checks
 check flow_tile make ci-tile THREADS="$threads"
 
