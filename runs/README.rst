@@ -57,3 +57,9 @@ RTL freeze
 The RTL is frozen at commit 69d5690, the RTL of every run from R01 to R08. A later change
 to ``rtl/`` needs a reason from a report, a review or a failing test, and
 names it in its commit message.
+
+One change has been made since, at commit 1f1ffdc: ``rtl/dre.sv`` connects
+the tiles' scan chains to the top's scan ports, because R08's equivalence
+report found the tiles' scan inputs tied to 0 in the RTL and stitched in
+the layout. Functional behaviour with ``scan_en`` at 0 is unchanged, and
+the tiles' RTL is untouched.
