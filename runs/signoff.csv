@@ -16,15 +16,15 @@ dre,timed_endpoints,42061
 dre,wire_length_um,520525
 dre_tile,bench_output_pixels_per_clock,2.625
 dre_tile,bench_tile_cycles,3629
-dre_tile,cell_area_um2,3383.62
+dre_tile,cell_area_um2,3347.77
 dre_tile,core_area_um2,5453.94
 dre_tile,die_area_um2,5784.61
 dre_tile,excepted_endpoints,0
 dre_tile,exceptions,1
-dre_tile,hold_slack_ns,0.011521
+dre_tile,hold_slack_ns,0.00869
 dre_tile,period_ns,0.941
-dre_tile,power_mw,9.19587
-dre_tile,setup_slack_ns,0.016651
+dre_tile,power_mw,9.18506
+dre_tile,setup_slack_ns,0.022391
 dre_tile,synth_cells,15606
 dre_tile,timed_endpoints,22670
-dre_tile,wire_length_um,153170
+dre_tile,wire_length_um,151619
