@@ -67,3 +67,15 @@ other ``--seed`` was run. Hold in shift mode at FF is 8.7 ps against R07's
 11.5 ps. The flow repairs hold with 15 ps of margin and read 7.6 ps at FF
 on its final database, so the rebuilt tile keeps less hold than R07 did;
 the path was not traced further.
+
+Own checks
+==========
+
+On the final database (``runs/reports/dre_tile/``): the tree reaches the
+registers at 193.6 ps mean with a 27.3 ps spread at SS (140.3 and 17.7 ps
+at TT, 111.1 and 13.5 ps at FF), within the plan's 200 and 30 ps at every
+corner. The register file's 6,223 cells lie inside their fence, from
+(7.992, 24.570) to (85.266, 57.780) um. Its worst read path has +337.4 ps
+of setup slack at SS, +503.8 ps at TT and +602.4 ps at FF, and +33.5 ps of
+hold at FF. The scan shift simulation passes through all four chains of
+the final netlist (1,098 flops at most).
