@@ -340,8 +340,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give the trunk twice the width and spacing.
-create_ndr -name clock_trunk -spacing *2 -width *2
+# Give the trunk twice the spacing. Twice the width too left M4 shapes that
+# broke the layer's rectangles-only rule where the wide wire met a via, and
+# the router could not clear them.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -409,26 +411,30 @@ proc tile_register_mean {macro_clock_pins tile_delay} {
 }
 
 set stage_delay 26.0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set rebuilt 0
-  set target [tile_register_mean $macro_clock_pins $tile_delay]
-  dict for {region net} $region_nets {
-    set error [expr {$target - [region_mean $net]}]
-    set count [dict get $delay_counts $region]
-    set new_count [expr {max(1, $count + round($error / $stage_delay))}]
-    puts [format "cts: pass %d region %s registers %.1f ps off the tiles' %.1f ps, chain %d -> %d" \
-      $pass $region [expr {-$error}] $target $count $new_count]
-    if {$new_count == $count} continue
-    lassign [dict get $region_ends $region] end_x end_y
-    destroy_delay_chain $block $region $count
-    build_delay_chain $block $micron $delay_master $region [dict get $leaves [string range $region 0 1]] $new_count $end_x $end_y $net
-    dict set delay_counts $region $new_count
-    incr rebuilt
+proc refine_regions {} {
+  global block micron delay_master leaves region_nets region_ends delay_counts macro_clock_pins tile_delay stage_delay
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set rebuilt 0
+    set target [tile_register_mean $macro_clock_pins $tile_delay]
+    dict for {region net} $region_nets {
+      set error [expr {$target - [region_mean $net]}]
+      set count [dict get $delay_counts $region]
+      set new_count [expr {max(1, $count + round($error / $stage_delay))}]
+      puts [format "cts: pass %d region %s registers %.1f ps off the tiles' %.1f ps, chain %d -> %d" \
+        $pass $region [expr {-$error}] $target $count $new_count]
+      if {$new_count == $count} continue
+      lassign [dict get $region_ends $region] end_x end_y
+      destroy_delay_chain $block $region $count
+      build_delay_chain $block $micron $delay_master $region [dict get $leaves [string range $region 0 1]] $new_count $end_x $end_y $net
+      dict set delay_counts $region $new_count
+      incr rebuilt
+    }
+    if {!$rebuilt} break
+    detailed_placement
+    estimate_parasitics -placement
   }
-  if {!$rebuilt} break
-  detailed_placement
-  estimate_parasitics -placement
 }
+refine_regions
 
 # Give every clock gate a delay chain of its own from the leaf of its
 # region. A gate's registers must see the clock with the ungated registers,
@@ -496,29 +502,38 @@ dict for {gate_name gated_mean} $means {
 }
 detailed_placement
 estimate_parasitics -placement
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set means [gate_means $block]
-  set ungated_mean [dict get $means {}]
-  set rebuilt 0
-  set errors {}
-  dict for {gate_name chain} $gate_chains {
-    lassign $chain index leaf count x y net
-    set error [expr {[dict get $means $gate_name] - $ungated_mean}]
-    lappend errors $error
-    set new_count [expr {max(1, $count - round($error / $gate_stage))}]
-    if {$new_count == $count} continue
-    destroy_delay_chain $block gate_$index $count
-    build_delay_chain $block $micron $delay_master gate_$index $leaf $new_count $x $y $net
-    dict set gate_chains $gate_name [list $index $leaf $new_count $x $y $net]
-    incr rebuilt
+proc refine_gates {} {
+  global block micron delay_master gate_chains gate_stage
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set means [gate_means $block]
+    set ungated_mean [dict get $means {}]
+    set rebuilt 0
+    set errors {}
+    dict for {gate_name chain} $gate_chains {
+      lassign $chain index leaf count x y net
+      set error [expr {[dict get $means $gate_name] - $ungated_mean}]
+      lappend errors $error
+      set new_count [expr {max(1, $count - round($error / $gate_stage))}]
+      if {$new_count == $count} continue
+      destroy_delay_chain $block gate_$index $count
+      build_delay_chain $block $micron $delay_master gate_$index $leaf $new_count $x $y $net
+      dict set gate_chains $gate_name [list $index $leaf $new_count $x $y $net]
+      incr rebuilt
+    }
+    set errors [lsort -real $errors]
+    puts [format "cts: pass %d gated registers off the ungated mean %.1f ps by %.1f to %.1f ps, %d chains rebuilt" \
+      $pass $ungated_mean [lindex $errors 0] [lindex $errors end] $rebuilt]
+    if {!$rebuilt} break
+    detailed_placement
+    estimate_parasitics -placement
   }
-  set errors [lsort -real $errors]
-  puts [format "cts: pass %d gated registers off the ungated mean %.1f ps by %.1f to %.1f ps, %d chains rebuilt" \
-    $pass $ungated_mean [lindex $errors 0] [lindex $errors end] $rebuilt]
-  if {!$rebuilt} break
-  detailed_placement
-  estimate_parasitics -placement
 }
+refine_gates
+
+# The gate chains load the leaves, which moves the regions and the tiles
+# behind them, so both are matched once more.
+refine_regions
+refine_gates
 set hangers {}
 
 set register_mean [mean_clock_arrival clk ss]
