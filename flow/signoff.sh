@@ -31,6 +31,8 @@ step reset_x env NETLIST="build/dre/final.v build/dre_tile/final.v" tests/reset_
 step reports_layout make reports-layout
 step reports_timing make reports-timing
 step reports_flat make reports-flat
+step views make views integration-doc
+step check_views tests/check_views.sh
 
 if ((${#failed[@]})); then
   echo "signoff: failed: ${failed[*]}"
