@@ -252,16 +252,24 @@ Clock trees
 
 The tile tree is built with M5 and M6 wires, for a target of 200 ps insertion and 30 ps skew.
 
-The top tree drives the eight tile clock pins, the sixteen SRAMs and the top registers. It is balanced so that the registers inside the tiles (using the tile insertion from the tile's timing view) and the top registers see the same mean arrival. The SRAM clock pins are taken off that balance and hung about 60 ps ahead of their front-end registers (DR-7).
+The top tree drives the eight tile clock pins, the sixteen SRAMs and the top registers. It is balanced so that the registers inside the tiles (using the tile insertion from the tile's timing view) and the top registers see the same mean arrival. The SRAM clock pins are taken off that balance and hung about 60 ps ahead of their front-end registers (DR-7). Each SRAM input needs 50 ps of hold against about 30 ps from clock to output of the front-end register at FF. The early clock gives that margin out of the register-to-SRAM cycle, which has about 500 ps of setup slack, in place of thousands of hold buffers. The SRAM-to-tile cycle gains the same 60 ps.
 
-The top tree is an H-tree with fixed buffers. Its trunk runs from ``clk`` on the north edge down the middle channel to the centre of the spine, and from there north and south into the strips between the spine and the tiles, then west and east along the strips to eight leaves. Each leaf sits beside one tile's clock pin, and every leaf is the same wire length (about 205 um) from the centre. Buffers stand at most 60 um apart, and the trunk is routed with twice the width and spacing. Each leaf drives its tile pin directly and, through a chain of delay buffers, a region of top registers: those in its half of the die (north or south of the spine centre) that lie closer to its column than to any other. The chain is as long as is needed for the region's registers to see the clock when the tile's registers do, which the tile's insertion sets (about 170 ps at SS). The tree builder then builds one tree below each region and one below each clock gate. A clock gate is moved to a tap early enough that its registers arrive with their ungated neighbours. Each SRAM input needs 50 ps of hold against about 30 ps from clock to output of the front-end register at FF. The early clock gives that margin out of the register-to-SRAM cycle, which has about 500 ps of setup slack, in place of thousands of hold buffers. The SRAM-to-tile cycle gains the same 60 ps.
+The tree is an H-tree with fixed buffers. Its trunk runs from ``clk`` on the north edge down the middle channel to the centre of the spine, from there north and south into the strips between the spine and the tiles, and then west and east along the strips to eight leaves. Each leaf sits beside one tile's clock pin, every leaf is the same wire length (about 205 um) from the centre, and buffers stand at most 60 um apart. The trunk is routed with twice the spacing.
+
+Each leaf drives, through chains of delay buffers:
+
+- its tile's clock pin, through a fixed chain of three;
+- a region of top registers, those in its half of the die (north or south of the spine centre) that lie closer to its column than to any other, with the registers of the end zones beyond the tiles as regions of their own;
+- each clock gate of its region, through a chain of the gate's own.
+
+A region's chain is as long as is needed for its registers to see the clock when the tiles' registers do, the tile's insertion (about 170 ps at SS) after their pins. A clock gate's chain is as long as is needed for its registers to arrive with the ungated ones. The flow measures both and corrects the chains a buffer at a time. The tree builder builds one tree below each region and one below each clock gate, and the SRAMs hang on taps of the region trees through a buffer each. Once the tree is built, the top's flops in each scan chain are reordered so that neighbours share a clock net, since neighbours on different branches would need hold buffers on their short scan paths.
 
 Port budgets at both levels count from the mean clock arrival at that level's registers (the Hureaulite-DRE interface, section Port timing). The tree must therefore place the registers on port paths within 30 ps of that mean arrival.
 
 Timing views of the tile
 ------------------------
 
-The tile's timing views are written one corner per session from an SDC that sets no driving cell on ``clk`` (DR-5). With a driving cell there, ``write_timing_model`` adds about 25 ps of driver delay to every arc, and the top would balance and repair hold against a delay that does not exist. A flat timing run of the whole design confirms the balance.
+The tile's timing views are written one corner per session from an SDC that sets no driving cell on ``clk`` (DR-5). With a driving cell there, ``write_timing_model`` adds about 25 ps of driver delay to every arc, and the top would balance and repair hold against a delay that does not exist. A flat timing run of the whole design confirms the balance. A view holds one clock-to-output table per arc, from the latest path, while the earliest path out of a tile can be up to 25 ps sooner at SS. The top's flow SDC therefore derates the tile's arcs early by a further 10%, so that hold repair at the top leaves that margin.
 
 
 Resets
@@ -311,7 +319,7 @@ Scan and clock gating
 
 Every functional flip-flop is scanned. The flow swaps the flops for ``SDFHx*`` scan flops and stitches the chains by location, because the stock DFT commands do not serve ASAP7. The tile's RTL has the scan ports, but leaves ``scan_in`` unread and ties ``scan_out`` to 0. The top's RTL connects the tiles' chains, so that a tile's scan pins are driven alike in the RTL and in the layout.
 
-Each tile has four chains of 1,096 to 1,098 flops. The top has 17 chains. Chain k (0 to 15) runs from ``scan_in[k]`` into chain 2(k mod 2) of tile k/2, from that chain's ``scan_out`` into chain 2(k mod 2) + 1 of the same tile, and from there through a strip of top ``clk`` flops under that tile's column, about 408 of them, to ``scan_out[k]``. The strip is walked away from the tile's spine edge. Chain 16 holds the 40 ``cfg_clk`` flops alone, so that no chain mixes the two clocks. Every stage inverts, because ``SDFH`` has only ``QN``, and no chain ends on a synchronizer's first stage.
+Each tile has four chains of 1,096 to 1,098 flops. The top has 17 chains. Chain k (0 to 15) runs from ``scan_in[k]`` into chain 2(k mod 2) of tile k/2, from that chain's ``scan_out`` into chain 2(k mod 2) + 1 of the same tile, and from there through a strip of top ``clk`` flops under that tile's column, about 408 of them, to ``scan_out[k]``. The strip is stitched by location at placement and reordered by clock net once the tree is built (see Clock trees). Chain 16 holds the 40 ``cfg_clk`` flops alone, so that no chain mixes the two clocks. Every stage inverts, because ``SDFH`` has only ``QN``, and no chain ends on a synchronizer's first stage.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dre_clock_gate``, with the test enable (``SE``) on ``scan_en``. OpenSTA passes no clock through an ICG whose test enable is held at 1. ``scan_en`` is therefore left free in the flow's SDC and in the shift sign-off mode (DR-6, DR-9), so that every scan flop, the register file included, is clocked and its scan path is timed and repaired for hold. Only the functional sign-off mode sets ``scan_en`` to 0 by case analysis. The top's flow SDC gives ``scan_en`` the shift mode's 10 ns into ``clk``, because it is held at 0 in functional operation and changes only while the chains shift at 100 MHz, which the shift mode times.
 
