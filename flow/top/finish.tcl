@@ -8,6 +8,29 @@ set dbu [$block getDbUnitsPerMicron]
 set stage_start [clock seconds]
 set results {}
 
+# Rename the nets whose names a Verilog netlist would confuse: the clock
+# tree's nets that carry the name of the buffer driving them, which a reader
+# refuses, and the tiles' scan nets that kept the name of the scan_out port
+# that the stitching moved away from them, which a reader would join to the
+# port.
+set taken [dict create]
+foreach inst [$block getInsts] {
+  dict set taken [$inst getName] 1
+}
+foreach port [$block getBTerms] {
+  dict set taken [$port getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $taken $name]} continue
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getNet] eq $net} continue
+  $net rename "${name}_net"
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from a cell or port of the same name"
+
 # fill the rows with plain filler of every flavor in the top, no decap
 set fillers {}
 foreach flavor {L SL R} {
