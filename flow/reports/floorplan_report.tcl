@@ -366,11 +366,12 @@ if {$level eq "dre_tile"} {
 
   # every top port on its planned edge
   set planned {
-    clk {^clk$} west
+    clk {^clk$} north
     rst_n {^rst_n$} south
     in_* {^in_} west
     out_* {^out_} east
     cfg_* {^cfg_} north
+    scan_in[0-7] {^scan_in\[[0-7]\]$} north
     scan_* {^scan_} south
   }
   set on_edge [dict create]
