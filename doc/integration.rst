@@ -11,15 +11,15 @@ you need before placing it. The ports, formats and protocols are defined in
 the Hureaulite-DRE interface and the design in the Hureaulite-DRE
 specification.
 
-Every figure names the run that produced it: R07 for the tile and R08 for
+Every figure names the run that produced it: R11 for the tile and R10 for
 the top. The tables between the markers ``.. generated`` and ``.. end of
 generated`` are written by ``flow/integration_tables.py`` from the views,
 the reports and the sign-off results of those runs, and ``make
 integration-doc`` writes them again after a new run, whose name and commit
 are set in ``flow/views.mk``. The top is not signed off yet. Its full
-sign-off in R08 ended open, with setup 16.7 ps short at SS on one input
-path, the static drop over its share and the clock slew over its limit, and
-every figure of the top will change with the next run.
+sign-off in R10 ended open, with the static drop over its share at the
+clock buffers around the tree's leaves and one scan output without a port
+buffer, and the top's figures will change when those are fixed.
 
 Views
 =====
@@ -85,23 +85,23 @@ design within the last column.
 ======  ==========  =========  ===========================  =============================  ========================  ===
 Corner  Setup (ps)  Hold (ps)  Latest clock to output (ps)  Earliest clock to output (ps)  Without OCV, within (ps)  Run
 ======  ==========  =========  ===========================  =============================  ========================  ===
-SS      30.9        27.9       28.4                         51.7                           1.0                       R08
-TT      23.4        21.4       21.5                         38.8                           0.8                       R08
-FF      19.7        17.9       17.6                         31.7                           0.7                       R08
+SS      31.1        29.9       33.6                         54.1                           1.6                       R10
+TT      23.0        22.1       24.7                         39.0                           1.2                       R10
+FF      18.6        17.8       19.7                         30.2                           0.9                       R10
 ======  ==========  =========  ===========================  =============================  ========================  ===
 
 .. end of generated views
 
 You must therefore add your own margin at the block's ports. A late derate
-of 1.05 on cell delays covers the latest clock to output to within 1 ps in
-R08, because it applies to the views' clock-to-output arcs. It does not
+of 1.05 on cell delays covers the latest clock to output to within about 1 ps in
+R10, because it applies to the views' clock-to-output arcs. It does not
 apply to their setup and hold arcs, which need the figures above as margin.
 A view holds one clock-to-output table, the latest path, so for hold at
 your receivers take the earliest output change from the output budget
 (below) rather than from the view. The tile's views keep no OCV either.
 
 The views' clock tree paths give the earliest and the latest clock sink. At
-SS in R08 the latest is a tile's clock pin, ahead of the tile's own
+SS the latest is a tile's clock pin, ahead of the tile's own
 insertion. To balance your tree, use the registers' mean arrival in the
 clock section, not these paths.
 
@@ -122,11 +122,11 @@ Outline 453.492 x 231.390 um, origin at the south-west corner.
 =====  ===================  =====  =====  ================  =============================================
 Edge   Pins                 Count  Layer  Position (um)     Function
 =====  ===================  =====  =====  ================  =============================================
+west   ``scan_in[9:8]``     2      M4     62.94 to 63.18    scan chain inputs
 west   ``in_valid``         1      M4     115.26            input stream, beat valid
 west   ``in_last``          1      M4     115.50            input stream, last beat of a block
 west   ``in_data[55:0]``    56     M4     115.74 to 128.94  input stream, four pixels
 west   ``in_ready``         1      M4     129.18            input stream, beat accepted
-west   ``clk``              1      M4     157.50            core clock, 941 ps
 north  ``cfg_wdata[15:0]``  16     M5     12.78 to 21.90    register port, write data
 north  ``cfg_ack``          1      M5     13.74             register port, acknowledge
 north  ``cfg_rdata[15:0]``  16     M5     13.98 to 22.38    register port, read data
@@ -135,16 +135,19 @@ north  ``cfg_req``          1      M5     16.38             register port, reque
 north  ``cfg_clk``          1      M5     18.78             register-port clock, 5 ns
 north  ``cfg_rst_n``        1      M5     19.74             register-port reset, active low, asynchronous
 north  ``cfg_we``           1      M5     21.42             register port, write
+north  ``scan_in[7:0]``     8      M5     115.74 to 431.34  scan chain inputs
+north  ``clk``              1      M5     227.58            core clock, 941 ps
+east   ``scan_in[15:14]``   2      M4     62.94 to 63.18    scan chain inputs
 east   ``out_valid``        1      M4     107.58            output stream, beat valid
 east   ``out_first``        1      M4     107.82            output stream, first beat of a block
 east   ``out_last``         1      M4     108.06            output stream, last beat of a block
 east   ``out_data[39:0]``   40     M4     108.30 to 117.66  output stream, four pixels
 east   ``out_tile[2:0]``    3      M4     117.90 to 118.38  output stream, tile of the beat
 east   ``out_ready``        1      M4     118.62            output stream, beat accepted
-south  ``scan_in[16:0]``    17     M5     1.02 to 4.86      scan chain inputs
+south  ``scan_in[16:10]``   5      M5     1.02 to 327.18    scan chain inputs
+south  ``scan_out[16:0]``   17     M5     21.66 to 431.10   scan chain outputs
 south  ``scan_en``          1      M5     115.74            scan shift enable, 0 in operation
-south  ``rst_n``            1      M5     224.70            core reset, active low, asynchronous
-south  ``scan_out[16:0]``   17     M5     224.94 to 228.78  scan chain outputs
+south  ``rst_n``            1      M5     226.62            core reset, active low, asynchronous
 =====  ===================  =====  =====  ================  =============================================
 
 .. end of generated pins
@@ -159,7 +162,7 @@ and the south tile. The western SRAM of a pair is mirrored (MY) so that
 both pin sides face the channel between them. The feeder sits at the west
 end of the spine beside the input pins, the collector at the east end
 beside the output pins, and the register port in the north-west corner.
-Positions are from the R08 database.
+Positions are from the R10 database.
 
 .. generated macros
 
@@ -291,10 +294,10 @@ Grid                 Layer  Width (um)  Spacing (um)  Pitch (um)  Offset (um)  K
 ===================  =====  ==========  ============  ==========  ===========  ======
 top, core            M1     0.018       -             0.54        0            rails
 top, core            M2     0.018       -             0.54        0            rails
-top, core            M5     0.12        0.072         10.8        2.7          straps
+top, core            M5     0.12        0.072         5.4         2.7          straps
 top, core            M6     0.288       0.096         10.8        2.7          straps
-top, core            M7     0.544       0.448         10.8        5.4          straps
-top, core            M8     1.6         10.9          25.0        6.25         straps
+top, core            M7     0.544       0.448         5.4         5.4          straps
+top, core            M8     1.6         4.65          12.5        6.25         straps
 top, core            M9     1.6         23.4          50.0        11.7         straps
 top, over each SRAM  M5     0.12        0.072         2.16        1.08         straps
 top, over each SRAM  M6     0.288       0.096         5.4         1.35         straps
@@ -334,17 +337,17 @@ tile and 2.5% at the top. Each level's drop is measured with ideal supplies
 at its own pins, the tile's at its M6 straps and the top's at the bump
 points above, so the two add. The worst point is in the level's own
 coordinates. The top's drop rests on the SRAMs' estimated 3.5 mW each, and
-R07 and R08 were judged against the earlier shares of 1.0% and 2.0%.
+R10 and R11 are judged against the shares of 0.5% and 2.5%.
 
 .. generated drop
 
 =============  ====  ===========  =====  =============  =====  =======  ===
 Level          Rail  Static drop  mV     Worst at (um)  Share  Verdict  Run
 =============  ====  ===========  =====  =============  =====  =======  ===
-tile           VDD   0.34%        2.35   62.6, 57.5     0.5%   met      R07
-tile           VSS   0.33%        2.28   91.6, 22.1     0.5%   met      R07
-top, estimate  VDD   3.94%        27.60  146.7, 147.2   2.5%   not met  R08
-top, estimate  VSS   3.90%        27.30  146.7, 146.9   2.5%   not met  R08
+tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R11
+tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R11
+top, estimate  VDD   5.02%        35.10  178.0, 167.1   2.5%   not met  R10
+top, estimate  VSS   2.83%        19.80  67.9, 64.3     2.5%   not met  R10
 =============  ====  ===========  =====  =============  =====  =======  ===
 
 .. end of generated drop
@@ -359,8 +362,8 @@ estimate, so it is an estimate too.
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 Level          Corner  Total (mW)  Clock (mW)  Leakage (mW)  Tiles and SRAMs (mW)  Workload (us)  Run
 =============  ======  ==========  ==========  ============  ====================  =============  ===
-tile           TT      9.2         2.99        0.06          none                  15.9           R07
-top, estimate  TT      192.9       7.11        2.10          178.2                 15.9           R08
+tile           TT      9.2         2.99        0.05          none                  15.9           R11
+top, estimate  TT      194.4       8.99        2.10          178.1                 15.9           R10
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 
 .. end of generated power
@@ -368,9 +371,10 @@ top, estimate  TT      192.9       7.11        2.10          178.2              
 Clocks
 ======
 
-The pin table gives where ``clk`` and ``cfg_clk`` enter. In R08 ``clk``
-enters on the west edge level with the spine and ``cfg_clk`` on the north
-edge at the register port. The two clocks are asynchronous. The tree of
+The pin table gives where ``clk`` and ``cfg_clk`` enter. ``clk`` enters on
+the north edge in the channel between tile columns 1 and 2, above the
+centre of the block's H-tree, and ``cfg_clk`` on the north edge at the
+register port. The two clocks are asynchronous. The tree of
 ``clk`` drives the top's registers, the sixteen SRAMs and the eight tiles'
 clock pins, and each tile adds its own tree. The tree of ``cfg_clk`` drives
 only the register port's 40 registers.
@@ -380,13 +384,13 @@ only the register port's 40 registers.
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 Level  Clock        Corner  Registers  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)  Run
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
-tile   ``clk``      SS      4390       180.5          192.6      208.8        28.3       R07
-tile   ``clk``      TT      4390       131.0          139.6      150.8        19.7       R07
-tile   ``clk``      FF      4390       104.1          110.7      119.1        15.0       R07
-top    ``clk``      SS      6527       283.4          385.4      430.6        147.1      R08
-top    ``clk``      FF      6527       186.3          252.0      282.4        96.1       R08
-top    ``cfg_clk``  SS      40         50.1           50.6       51.0         1.0        R08
-top    ``cfg_clk``  FF      40         29.3           29.7       30.4         1.1        R08
+tile   ``clk``      SS      4390       180.3          193.6      207.6        27.3       R11
+tile   ``clk``      TT      4390       131.4          140.3      149.0        17.7       R11
+tile   ``clk``      FF      4390       104.7          111.1      118.2        13.5       R11
+top    ``clk``      SS      6527       402.5          446.8      483.3        80.8       R10
+top    ``clk``      FF      6527       249.0          275.3      302.1        53.1       R10
+top    ``cfg_clk``  SS      40         49.8           50.2       50.6         0.8        R10
+top    ``cfg_clk``  FF      40         29.0           29.5       29.9         0.9        R10
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 
 .. end of generated clocks
@@ -394,17 +398,18 @@ top    ``cfg_clk``  FF      40         29.3           29.7       30.4         1.
 The arrivals are from the clock port with the sign-off's driving cell,
 ``BUFx4_ASAP7_75t_R``, in front of it. At the top the table counts the
 top's own registers. The tiles' registers, at their clock pin plus the
-tile's insertion, trail the top's mean by up to 103 ps at SS (R08). The
+tile's insertion, lie 1.8 ps before the top's mean at SS and 1.1 ps at FF
+(R10). The
 sign-off limits a register clock pin's slew to 60 ps at TT.
 
 .. generated clock slews
 
-=====  ====================================  ==========  ==========  ===
-Level  Worst register clock slew at TT (ps)  Limit (ps)  Pins over   Run
-=====  ====================================  ==========  ==========  ===
-tile   22.72                                 60          0 of 4390   R07
-top    104.55                                60          59 of 6567  R08
-=====  ====================================  ==========  ==========  ===
+=====  ====================================  ==========  =========  ===
+Level  Worst register clock slew at TT (ps)  Limit (ps)  Pins over  Run
+=====  ====================================  ==========  =========  ===
+tile   22.14                                 60          0 of 4390  R11
+top    35.494                                60          0 of 6567  R10
+=====  ====================================  ==========  =========  ===
 
 .. end of generated clock slews
 
@@ -419,12 +424,12 @@ insertion to balance your neighbouring registers against.
 ===========  ======  ====================  ==========================  =================================  ===
 Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers' mean from the pin (ps)  Run
 ===========  ======  ====================  ==========================  =================================  ===
-``clk``      SS      5.48                  27.6                        368.0                              R08
-``clk``      TT      5.84                  18.6                        288.4                              R08
-``clk``      FF      6.39                  14.4                        244.0                              R08
-``cfg_clk``  SS      3.13                  21.2                        39.0                               R08
-``cfg_clk``  TT      3.31                  14.1                        29.7                               R08
-``cfg_clk``  FF      3.59                  10.6                        24.6                               R08
+``clk``      SS      2.59                  19.6                        436.6                              R10
+``clk``      TT      2.77                  12.9                        330.4                              R10
+``clk``      FF      3.05                  9.7                         270.7                              R10
+``cfg_clk``  SS      3.12                  21.2                        38.6                               R10
+``cfg_clk``  TT      3.30                  14.1                        29.4                               R10
+``cfg_clk``  FF      3.58                  10.6                        24.3                               R10
 ===========  ======  ====================  ==========================  =================================  ===
 
 .. end of generated clock pins
@@ -432,7 +437,7 @@ Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers
 The block's constraints carry 28 ps of setup and 8 ps of hold uncertainty
 on both clocks, in both modes. The jitter of your clock at the pin and any
 skew between your tree and the block's insertion must be taken within
-these. At R08 the block has no setup margin left at SS beyond them.
+these. At R10 the block has 7.5 ps of setup margin left at SS beyond them.
 
 Port budgets
 ============
@@ -572,15 +577,14 @@ The top has 17 chains:
    * - k = 0 to 15, on ``clk``
      - ``scan_in[k]``, chain 2(k mod 2) of tile k/2, chain 2(k mod 2) + 1 of the same tile, the top's own ``clk``
        registers under that tile's column stitched by location, ``scan_out[k]``
-     - about 2,600
+     - 2,601 to 2,604
    * - 16, on ``cfg_clk``
      - ``scan_in[16]``, the 40 ``cfg_clk`` registers, ``scan_out[16]``
      - 40
 
-A tile chain holds 1,096 to 1,098 flops (R07), and each top chain also
-takes about a sixteenth of the top's 6,527 ``clk`` registers (R08). In
-R08, stitched in an earlier order with part of the top's registers ahead
-of the tile, chains 0 to 15 held 2,601 to 2,604 flops and all 17 shifted
-on the final netlist. No chain mixes the two clocks, and none ends on a
+A tile chain holds 1,096 to 1,098 flops (R11), and each top chain also
+takes about a sixteenth of the top's 6,527 ``clk`` registers, 407 or 408
+(R10), so chains 0 to 15 hold 2,601 to 2,604 flops. All 17 chains shift on
+the final netlist (R10). No chain mixes the two clocks, and none ends on a
 synchronizer's first stage. In functional operation you must hold
 ``scan_en`` at 0.

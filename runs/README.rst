@@ -27,6 +27,8 @@ R07    ``dre_tile``  8de3e3c     GDS, views,          +16.7   0       +11.5 FF  
                                   SIGNOFF PASS                                                   62.5% utilization
 R08    ``dre``       dea24aa     GDS, full sign-off   -16.7   -202    +3.0 FF   0         0      27,613 own cells, 9,542
                                                                                                  hold buffers, 3.94% drop
+R10    ``dre``       95f9e0e     GDS, full sign-off   +7.5    0       +3.1 FF   0         0      20,824 own cells, 1,789
+                                                                                                 hold buffers, 5.02% drop
 R11    ``dre_tile``  90667d7     GDS, views,          +22.4   0       +8.7 FF   0         0      20,817 cells, 3,348 um2,
                                   SIGNOFF PASS                                                   61.8% utilization
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
@@ -52,6 +54,9 @@ Records:
 - ``r09-verification.rst``: the bank read monitor, the top's ``xack``
   survivor caught, the tile's survivors shown equivalent at the top's ports,
   and the testbench folded.
+- ``r10-top-closure.rst``: the top rebuilt with an H-tree, the tiles' chains
+  in the RTL, reordered scan chains, a denser grid and flops that store
+  their RTL value, against the R11 tile.
 - ``r11-tile-rebuild.rst``: the tile rebuilt with ``scan_en`` given the
   shift mode's period in the flow, and signed off again.
 

@@ -1,19 +1,19 @@
 name,figure,value
 dre,bench_output_pixels_per_clock,2.625
 dre,bench_tile_cycles,3629
-dre,cell_area_um2,4260.12
+dre,cell_area_um2,3765.87
 dre,core_area_um2,103459
 dre,die_area_um2,104934
 dre,excepted_endpoints,268
 dre,exceptions,25
-dre,hold_slack_ns,0.00296
+dre,hold_slack_ns,0.003074
 dre,max_delays_ns,10.941
 dre,period_ns,0.941
-dre,power_mw,192.895
-dre,setup_slack_ns,-0.016724
-dre,synth_cells,14534
+dre,power_mw,194.368
+dre,setup_slack_ns,0.007492
+dre,synth_cells,15398
 dre,timed_endpoints,42061
-dre,wire_length_um,520525
+dre,wire_length_um,492003
 dre_tile,bench_output_pixels_per_clock,2.625
 dre_tile,bench_tile_cycles,3629
 dre_tile,cell_area_um2,3347.77

@@ -9,7 +9,7 @@ sixteen 256 x 128 SRAM banks, with the feeder, the output collector and a
 request/acknowledge register port at the top level (`dre`). It is built in
 ASAP7 for 941 ps (1.0625 GHz) at the SS corner.
 
-![Top level after routing (run R08)](runs/pictures/r08-top-route.png)
+![Top level after routing (run R10)](runs/pictures/r10-top-route.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -18,38 +18,38 @@ records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-The tile is signed off: its full `signoff run` ends in SIGNOFF PASS (R07).
-The top is routed to GDS at full size and has had its full sign-off run in
-both modes at every corner (R08), which ends in SIGNOFF OPEN. It is not
-signed off: setup misses by
-16.7 ps at SS on one input path, the static IR drop is 3.94% against 2.0%,
-the clock tree misses its balance and slew at the top, and the
-register-to-RTL check fails. Each miss stands in `signoff/pending` with its
-figure. The RTL is frozen at commit 69d5690.
+The tile is signed off: its full `signoff run` ends in SIGNOFF PASS (R11).
+The top is routed to GDS at full size against that tile (R10), and its
+full sign-off in both modes at every corner ends in SIGNOFF OPEN. It is
+not signed off: the static drop is 5.02% on VDD and 2.83% on VSS against
+2.5%, at the clock buffers around the H-tree's leaves, and one scan port
+(`scan_out[6]`) has no port buffer. Each miss stands in `signoff/pending`
+with its figure. The RTL is frozen at commit 69d5690, with one change
+since (the tiles' scan chains in `rtl/dre.sv`, commit 1f1ffdc).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +16.7 ps (sign-off); top -16.7 ps (sign-off), on `out_ready` into the collector's output registers, not met | R07 at 8de3e3c, R08 at dea24aa |
-| Hold at FF | met | tile +11.5 ps (sign-off); top +3.0 ps (sign-off, both modes) | R07, R08 |
-| Tile clock tree | 200 ps insertion, 30 ps skew | 192.6 ps mean, 28.3 ps spread at SS | R07 |
-| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | not met: tile registers 382 to 488 ps against the top registers' mean of 385 ps at SS (three eastern tiles 55 to 103 ps late), SRAMs 54.5 ps early on average (12 to 77 ps) | R08 |
-| Registers on port paths | within 5% of the period of the mean arrival | tile 16.2 ps; top 102 ps, one gated register 53.2 ps off against 47.1 ps, not met | R07, R08 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.34%; top 3.94% VDD, 3.90% VSS, not met | R07, R08 |
-| DRC, LVS | no error class beyond a stock block's | tile 0 markers in two draws of 36 of 70 windows; top 0 markers in 221 of 1,104 windows; LVS traced pins pass at both levels | R07, R08 |
-| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R03 at d52ef17 |
-| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R03 at d52ef17 |
-| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R07, R08 |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 90.0%; top 96.7% and 100% | R07, R08 |
-| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 62.5% final; 93.15 x 62.10 um | R01, R07 |
-| Channels between tile columns | at most 12 um | 11.87 to 11.92 um | R08 |
-| Power on the bench's workload | reported | tile 9.20 mW at TT; top 192.9 mW, 178.2 mW of it in tiles and SRAMs | R07, R08 |
-| SLVT share | at most 28% | tile 2.0%; whole design 1.7% | R07, R08 |
-| Placed cells | about 204,000 | 196,181 (8 x 21,071 tile cells and 27,613 top cells) | R08 |
-| Register-file read slack | reported per corner | +349.1 ps SS, +515.1 ps TT, +612.4 ps FF; hold +32.4 ps FF | R07 |
-| Flat timing | confirms each level's own | setup -44.5 ps at SS and hold -6.1 ps at FF flat, against -16.7 and +3.0 ps in the top's own run, not met | R08 |
-| Scan | every flop on a chain, shift through all | tile 4 chains pass on the final netlist; top all 17 chains of 2,601 to 2,604 and 40 flops pass on the final netlist | R07, R08 |
-| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R08 |
-| Routing layers | tile M1 to M6, top to M7 | as specified, no router marker | R07, R08 |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +22.4 ps; top +7.5 ps (sign-off), on the collector's round-robin merge | R11 at 90667d7, R10 at 95f9e0e |
+| Hold at FF | met | tile +11.5 ps func, +8.7 ps shift; top +3.1 ps (sign-off, both modes) | R11, R10 |
+| Tile clock tree | 200 ps insertion, 30 ps skew | 193.6 ps mean, 27.3 ps spread at SS | R11 |
+| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | tile registers 1.8 ps before the top registers' mean at SS (1.1 ps at FF); top registers spread 80.8 ps at SS, over the aim of 60 ps; SRAMs 73.2 ps early on average (56.5 to 126.3 ps) | R10 |
+| Registers on port paths | within 5% of the period of the mean arrival | tile 13.9 ps; top passes sign-off's port skew check | R11, R10 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 5.02% VDD, 2.83% VSS, not met | R11, R10 |
+| DRC, LVS | no error class beyond a stock block's | tile 0 markers in 36 of 70 windows; top 0 markers in 221 of 1,104 windows; LVS traced pins pass at both levels | R11, R10 |
+| Outline | tile at most 5,850 um2, top at most 106,000 um2 | 5,784.6 um2; 104,934 um2 | R11, R10 |
+| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R09 |
+| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R09 |
+| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R11, R10 |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 90.0%; top 100% and 100% | R11, R10 |
+| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 61.8% final; 93.15 x 62.10 um | R01, R11 |
+| Power on the bench's workload | reported | tile 9.19 mW at TT; top 194.4 mW, 178.1 mW of it in tiles and SRAMs | R11, R10 |
+| SLVT share | at most 28% | tile 1.3%; whole design 1.2% | R11, R10 |
+| Placed cells | about 204,000 | 187,360 (8 x 20,817 tile cells and 20,824 top cells) | R10, R11 |
+| Register-file read slack | reported per corner | +337.4 ps SS, +503.8 ps TT, +602.4 ps FF; hold +33.5 ps FF | R11 |
+| Flat timing | confirms each level's own | passes in both modes: setup +5.2 ps at SS, hold +3.1 ps at FF | R10 |
+| Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R11, R10 |
+| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R10 |
+| Bank read | at most 5 cycles | 3 cycles on every read, checked by `tb/bank_reads.sh` (CI) | R09 |
 
 ## Tools
 
@@ -71,7 +71,7 @@ through global placement with its constraint and supply checks, the
 floorplan and scan check of `tests/check_floorplan.tcl` (also on three
 damaged databases, where it must fail), the scan shift and four-state reset
 simulations (each also on a bad input, where it must fail), and `signoff
-run --early` at both levels. It ends with the line `N passed, N failed`.
+run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also on a late capture, where it must fail). It ends with the line `N passed, N failed`.
 
     make signoff
 
@@ -95,7 +95,17 @@ on `THREADS` (six by default).
 
 ## Hand-off views
 
-`make tile-views top-final` writes them under `build/`:
+`make views` writes the hand-off views of both levels from their final
+databases: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF for
+each corner and the SDC of each mode, the top's in `build/dre/views` and
+the tile's in `build/dre_tile/views` and `build/dre_tile/handoff`, and
+`tests/check_views.sh` checks the set. The notes for the SoC team are in
+[doc/integration.rst](doc/integration.rst), whose tables `make
+integration-doc` writes from the views and the sign-off results. The
+figures that rest on the SRAM's typical-only Liberty and abstract (its
+timing, its power of 3.5 mW, its empty layout cell) are estimates.
+
+The views come from these files under `build/`:
 
 | View | Tile | Top |
 |---|---|---|
