@@ -223,7 +223,7 @@ between the pin sides of an SRAM pair  u_sram_7 to u_sram_15  12.00
 The core is inset 1.08 um from the die on every side. The end zones for
 the feeder and the collector are 21.5 um wide, and 10.5 um separate the
 spine from the tile rows. Standard-cell rows are cut 1.08 um around every
-macro, and the tiles' grid has a halo of 1.08 um. Soft placement blockages
+macro, and the core grid keeps 0.54 um clear of each tile. Soft placement blockages
 cover the gap behind each column's SRAM pairs and the channels between tile
 columns, so that the placer leaves them to repair and routing. The tiles
 route on M1 to M6 and the top's signals up to M7. Because the SRAMs block

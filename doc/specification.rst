@@ -228,7 +228,7 @@ M8     1.6              12.5        whole core
 M9     1.6              50          whole core, under the bumps
 =====  ===============  ==========  ===============================
 
-The pitch is that of one rail, and the other rail's strap lies beside it. M7 straps over the tiles connect down to their M6 pins, and M5 and M6 straps over the SRAMs (2.16 and 5.4 um) connect down to their M4 pins. The M5 pitch gives every 12 um channel between SRAMs two straps of each rail, and the M8 pitch spreads the current of the busy channels to more M9 straps.
+The pitch is that of one rail, and the other rail's strap lies beside it. M7 straps over the tiles connect down to their M6 pins, and M5 and M6 straps over the SRAMs (2.16 and 5.4 um) connect down to their M4 pins. The M5 pitch gives every 12 um channel between SRAMs two straps of each rail, and the M8 pitch spreads the current of the busy channels to more M9 straps. The core grid keeps 0.54 um clear of each tile. With the rows cut 1.08 um from the tile, the M5 straps then reach the last rail beside it, which a wider keep-out left fed only from the channels between tile columns.
 
 The supply is modelled as the SoC's bump array above the block, with VDD and VSS bumps of 16 um on a 50 um pitch per rail, the VSS array offset by half a pitch in both directions. Each bump feeds the M9 strap under it at three points. Each SRAM is taken as 3.5 mW. The drops of the two levels add, and the specification's limit of 3% static IR drop per rail is therefore split into 0.5% inside the tile and 2.5% at the top.
 
@@ -319,7 +319,7 @@ Scan and clock gating
 
 Every functional flip-flop is scanned. The flow swaps the flops for ``SDFHx*`` scan flops and stitches the chains by location, because the stock DFT commands do not serve ASAP7. The tile's RTL has the scan ports, but leaves ``scan_in`` unread and ties ``scan_out`` to 0. The top's RTL connects the tiles' chains, so that a tile's scan pins are driven alike in the RTL and in the layout.
 
-Each tile has four chains of 1,096 to 1,098 flops. The top has 17 chains. Chain k (0 to 15) runs from ``scan_in[k]`` into chain 2(k mod 2) of tile k/2, from that chain's ``scan_out`` into chain 2(k mod 2) + 1 of the same tile, and from there through a strip of top ``clk`` flops under that tile's column, about 408 of them, to ``scan_out[k]``. The strip is stitched by location at placement and reordered by clock net once the tree is built (see Clock trees). Chain 16 holds the 40 ``cfg_clk`` flops alone, so that no chain mixes the two clocks. Every stage inverts, because ``SDFH`` has only ``QN``, and no chain ends on a synchronizer's first stage.
+Each tile has four chains of 1,096 to 1,098 flops. The top has 17 chains. Chain k (0 to 15) runs from ``scan_in[k]`` into chain 2(k mod 2) of tile k/2, from that chain's ``scan_out`` into chain 2(k mod 2) + 1 of the same tile, and from there through a strip of top ``clk`` flops under that tile's column, about 408 of them, to ``scan_out[k]``. The strip is stitched by location at placement and reordered by clock net once the tree is built (see Clock trees). Chain 16 holds the 40 ``cfg_clk`` flops alone, so that no chain mixes the two clocks. Every stage inverts, because ``SDFH`` has only ``QN``, and no chain ends on a synchronizer's first stage. Each ``scan_out`` port is driven by a buffer of its own, placed beside the pin when the chains are reordered.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dre_clock_gate``, with the test enable (``SE``) on ``scan_en``. OpenSTA passes no clock through an ICG whose test enable is held at 1. ``scan_en`` is therefore left free in the flow's SDC and in the shift sign-off mode (DR-6, DR-9), so that every scan flop, the register file included, is clocked and its scan path is timed and repaired for hold. Only the functional sign-off mode sets ``scan_en`` to 0 by case analysis. The top's flow SDC gives ``scan_en`` the shift mode's 10 ns into ``clk``, because it is held at 0 in functional operation and changes only while the chains shift at 100 MHz, which the shift mode times.
 

@@ -37,7 +37,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The tiles bring their own M6 straps as supply pins. The core grid's M7
 # straps cross them, so the tile grid only adds the M6 to M7 vias.
-define_pdn_grid -name tile -macro -cells dre_tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+define_pdn_grid -name tile -macro -cells dre_tile -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # The SRAM supply pins are M4 rails along the macro. Strap them on M5 and

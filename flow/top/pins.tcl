@@ -32,8 +32,14 @@ set_io_pin_constraint -region top:1.0-$west_zone \
 # scan inputs of the north tiles' chains go on the north edge instead.
 set north_scan_in [lmap chain {0 1 2 3 4 5 6 7} { set port "scan_in\[$chain\]" }]
 set_io_pin_constraint -region top:$west_zone-$die_right -pin_names $north_scan_in
-set_io_pin_constraint -region bottom:1.0-$die_right \
-  -pin_names [get_ports {rst_n scan_en scan_in\[8\] scan_in\[9\] scan_in\[1?\] scan_out*}]
+# The names are written out: a bracket pattern such as scan_in\[1?\] left
+# scan_in[8], [9], [14] and [15] unconstrained in R10, and the placer put
+# them on the west and east edges beside their tiles.
+set south_scan [lmap chain {8 9 10 11 12 13 14 15 16} { set port "scan_in\[$chain\]" }]
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend south_scan "scan_out\[$chain\]"
+}
+set_io_pin_constraint -region bottom:1.0-$die_right -pin_names [concat rst_n scan_en $south_scan]
 set excluded {}
 for {set column 0} {$column < 4} {incr column} {
   set column_left [expr {$core_left + $end_zone + $column * ($tile_width + $column_channel)}]

@@ -188,6 +188,12 @@ proc scan_next {net port_name} {
 # chain keeps its flops, its start and its end.
 proc top_reorder_chains {block report_file} {
   set micron [$block getDbUnitsPerMicron]
+  set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  set core_x0 [$core xMin]
+  set core_y0 [$core yMin]
+  set core_x1 [$core xMax]
+  set core_y1 [$core yMax]
   set lines {}
   set total_groups 0
   for {set c 0} {$c < 17} {incr c} {
@@ -272,9 +278,21 @@ proc top_reorder_chains {block report_file} {
       $scan_input connect $net
       set net [scan_output_net $block [$flop findITerm QN] "[$flop getName]_scan"]
     }
+    # The port gets a buffer of its own beside its pin, as every other data
+    # port has from placement. In R10 scan_out[6] met its last flop's QN
+    # straight, since that net also fed a buffer and repair left it alone.
     set port [$block findBTerm $port_name]
     $port disconnect
-    $port connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$c"]
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$c"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    set box [$port getBBox]
+    set bx [expr {max($core_x0, min($core_x1 - [$port_buffer_master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set by [expr {max($core_y0, min($core_y1 - [$port_buffer_master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
     set group_count [llength [lsort -unique [lmap flop $order { [[$flop findITerm CLK] getNet] getName }]]]
     incr total_groups $group_count
     lappend lines "chain $c top_flops [llength $order] clock_nets $group_count last [[lindex $order end] getName]"
