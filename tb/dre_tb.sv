@@ -58,56 +58,9 @@ module dre_tb;
   int case_bypasses [CASE_COUNT] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0};
   block_data case_beats [CASE_COUNT];
 
-  // ports
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic in_valid = 1'b0;
-  logic in_last = 1'b0;
-  logic [IN_BEAT_BITS-1:0] in_data = '0;
-  logic in_ready;
-  logic out_valid;
-  logic out_first;
-  logic out_last;
-  logic [OUT_BEAT_BITS-1:0] out_data;
-  logic [2:0] out_tile;
+  // ports and design
   logic out_ready = 1'b0;
-  logic cfg_clk = 1'b0;
-  logic cfg_rst_n = 1'b0;
-  logic cfg_req = 1'b0;
-  logic cfg_we = 1'b0;
-  logic [CFG_ADDR_BITS-1:0] cfg_addr = '0;
-  logic [CFG_DATA_BITS-1:0] cfg_wdata = '0;
-  logic cfg_ack;
-  logic [CFG_DATA_BITS-1:0] cfg_rdata;
-  logic scan_en = 1'b0;
-  logic [SCAN_CHAINS_TOP-1:0] scan_in = '0;
-  logic [SCAN_CHAINS_TOP-1:0] scan_out;
-
-  dre dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(in_valid),
-    .in_last(in_last),
-    .in_data(in_data),
-    .in_ready(in_ready),
-    .out_valid(out_valid),
-    .out_first(out_first),
-    .out_last(out_last),
-    .out_data(out_data),
-    .out_tile(out_tile),
-    .out_ready(out_ready),
-    .cfg_clk(cfg_clk),
-    .cfg_rst_n(cfg_rst_n),
-    .cfg_req(cfg_req),
-    .cfg_we(cfg_we),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_ack(cfg_ack),
-    .cfg_rdata(cfg_rdata),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "tb/dre_tb_dut.svh"
 
   // run options
   string test_name = "workload";
@@ -179,6 +132,20 @@ module dre_tb;
     return settings;
   endfunction
 
+  // Count the cycles of one reset and tell whether it has lasted long enough to be judged.
+  // A register write still pending when either reset is low may not complete.
+  function automatic bit count_reset(input logic reset_n, inout int low_cycles, input int settle_cycles);
+    if (!reset_n) begin
+      low_cycles++;
+      if (board.write_pending) begin
+        board.pending_disturbed = 1'b1;
+      end
+    end else begin
+      low_cycles = 0;
+    end
+    return low_cycles >= settle_cycles;
+  endfunction
+
   // clocks
   initial begin
     wait (configured);
@@ -221,18 +188,10 @@ module dre_tb;
     last_clk_edge = $realtime;
 
     // follow the core reset
-    if (!rst_n) begin
-      rst_low_cycles++;
-      if (board.write_pending) begin
-        board.pending_disturbed = 1'b1;
-      end
-    end else begin
-      if (rst_low_cycles > 0) begin
-        board.core_released(in_valid);
-      end
-      rst_low_cycles = 0;
+    if (rst_n && rst_low_cycles > 0) begin
+      board.core_released(in_valid);
     end
-    core_settled = rst_low_cycles >= RESET_SETTLE_CYCLES;
+    core_settled = count_reset(rst_n, rst_low_cycles, RESET_SETTLE_CYCLES);
     if (core_settled) begin
       core_reset_acted = 1'b1;
     end
@@ -331,15 +290,7 @@ module dre_tb;
   always @(posedge cfg_clk) begin
     bit cfg_settled;
     bit reset_window;
-    if (!cfg_rst_n) begin
-      cfg_rst_low_cycles++;
-      if (board.write_pending) begin
-        board.pending_disturbed = 1'b1;
-      end
-    end else begin
-      cfg_rst_low_cycles = 0;
-    end
-    cfg_settled = cfg_rst_low_cycles >= CFG_RESET_SETTLE_CYCLES;
+    cfg_settled = count_reset(cfg_rst_n, cfg_rst_low_cycles, CFG_RESET_SETTLE_CYCLES);
     if (cfg_settled) begin
       cfg_judge = 1'b1;
     end
@@ -456,6 +407,13 @@ module dre_tb;
     board.readback(address, data);
   endtask
 
+  task automatic read_settings();
+    logic [15:0] data;
+    cfg_read_setting(ADDR_THRESHOLD, data);
+    cfg_read_setting(ADDR_STEP, data);
+    cfg_read_setting(ADDR_BYPASS, data);
+  endtask
+
   // read THRESHOLD, which must hold one of two values
   task automatic expect_threshold(input logic [15:0] first, input logic [15:0] second, input string what, output logic [15:0] data);
     cfg_read_setting(ADDR_THRESHOLD, data);
@@ -505,11 +463,34 @@ module dre_tb;
     send_beats(beats, BEATS_PER_BLOCK, BEATS_PER_BLOCK - 1);
   endfunction
 
-  function automatic void send_pattern(input pattern_t pattern, input int weight);
+  function automatic block_data new_block(input pattern_t pattern, input int weight);
     block_data beats;
     beats = new();
     beats.make(pattern, weight);
-    send_block(beats);
+    return beats;
+  endfunction
+
+  function automatic void send_pattern(input pattern_t pattern, input int weight);
+    send_block(new_block(pattern, weight));
+  endfunction
+
+  // queue blocks of random pixels at odds of one in random_one_in (none at 0), scenes otherwise
+  function automatic void send_blocks(input int count, input int random_one_in);
+    /* verilator unroll_disable */
+    for (int block = 0; block < count; block++) begin
+      if (random_one_in > 0 && tb_random::below(random_one_in) == 0) begin
+        send_pattern(PATTERN_RANDOM, -1);
+      end else begin
+        send_pattern(PATTERN_SCENE, -1);
+      end
+    end
+  endfunction
+
+  // set out_ready and the input gaps of a test
+  function automatic void set_traffic(input ready_mode_t mode, input int percent, input int gap_percent);
+    ready_mode = mode;
+    ready_percent = percent;
+    in_gap_percent = gap_percent;
   endfunction
 
   task automatic wait_cycles(input int count);
@@ -611,6 +592,12 @@ module dre_tb;
   endtask
 
   // reference model against the case files
+  function automatic void fail_case(input int index, input int mismatches, input string what);
+    if (mismatches != 0) begin
+      fail($sformatf("case %s: %0d %s differ from the case file", case_names[index], mismatches, what));
+    end
+  endfunction
+
   task automatic check_cases();
     expected_block model;
     int mismatches;
@@ -646,9 +633,7 @@ module dre_tb;
           mismatches++;
         end
       end
-      if (mismatches != 0) begin
-        fail($sformatf("case %s: %0d bank words differ from the case file", case_names[index], mismatches));
-      end
+      fail_case(index, mismatches, "bank words");
       mismatches = 0;
       for (int beat = 0; beat < OUT_BEATS_PER_BLOCK; beat++) begin
         if (model.image[0][beat] !== file_result[beat]) begin
@@ -658,9 +643,7 @@ module dre_tb;
           mismatches++;
         end
       end
-      if (mismatches != 0) begin
-        fail($sformatf("case %s: %0d output beats of the bench model differ from the case file", case_names[index], mismatches));
-      end
+      fail_case(index, mismatches, "output beats of the bench model");
     end
     $display("bench: reference model checked against %0d cases in tests/cases/w%0d", CASE_COUNT, BLOCK_WIDTH);
   endtask
@@ -677,15 +660,11 @@ module dre_tb;
     localparam int BLOCKS = 3 * TILES + 1;
     real rate;
     $display("workload: %0d blocks with in_valid and out_ready held high", BLOCKS);
-    ready_mode = READY_HIGH;
-    in_gap_percent = 0;
+    set_traffic(READY_HIGH, 100, 0);
     board.window_start_block = TILES;
     board.window_end_block = 3 * TILES;
     send_block(case_beats[CASE_DEFAULTS]);
-    /* verilator unroll_disable */
-    for (int block = 1; block < BLOCKS; block++) begin
-      send_pattern(PATTERN_SCENE, -1);
-    end
+    send_blocks(BLOCKS - 1, 0);
     wait_drained(30000);
     $display("workload: %0d blocks checked, %0d input stall cycles", board.blocks_checked, in_stall_cycles);
 
@@ -746,17 +725,11 @@ module dre_tb;
   task automatic test_random();
     $display("random: input gaps and out_ready patterns, settings of case ties");
     send_case(CASE_TIES);
-    /* verilator unroll_disable */
-    for (int block = 0; block < 7; block++) begin
-      send_pattern(tb_random::below(2) == 0 ? PATTERN_RANDOM : PATTERN_SCENE, -1);
-    end
+    send_blocks(7, 2);
     run_shuffled(60000);
     $display("random: %0d blocks checked, settings of case noise", board.blocks_checked);
     send_case(CASE_NOISE);
-    /* verilator unroll_disable */
-    for (int block = 0; block < 7; block++) begin
-      send_pattern(tb_random::below(2) == 0 ? PATTERN_RANDOM : PATTERN_SCENE, -1);
-    end
+    send_blocks(7, 2);
     run_shuffled(60000);
     $display("random: %0d blocks checked", board.blocks_checked);
   endtask
@@ -765,13 +738,9 @@ module dre_tb;
   task automatic test_stall();
     int waited;
     $display("stall: long out_ready stalls with two tiles mid-block");
-    ready_mode = READY_HIGH;
-    in_gap_percent = 0;
+    set_traffic(READY_HIGH, 100, 0);
     send_case(CASE_STEP3);
-    /* verilator unroll_disable */
-    for (int block = 0; block < 19; block++) begin
-      send_pattern(PATTERN_SCENE, -1);
-    end
+    send_blocks(19, 0);
     /* verilator unroll_disable */
     for (int stall = 0; stall < 2; stall++) begin
       waited = 0;
@@ -825,10 +794,7 @@ module dre_tb;
     $display("stall: %0d blocks with out_ready low, then a THRESHOLD and STEP write", BLOCKS);
     ready_mode = READY_LOW;
     wait_cycles(4);
-    /* verilator unroll_disable */
-    for (int block = 0; block < BLOCKS; block++) begin
-      send_pattern(PATTERN_SCENE, -1);
-    end
+    send_blocks(BLOCKS, 0);
     wait_blocks(first_block + BLOCKS, 20000);
     wait_cycles(40);
     cfg_read(ADDR_STATUS, data);
@@ -858,27 +824,20 @@ module dre_tb;
     block_data second;
     block_data beats;
     $display("banks: blocks b and b+8 are complements of each other");
-    ready_mode = READY_HIGH;
-    in_gap_percent = 0;
+    set_traffic(READY_HIGH, 100, 0);
     wait_input_idle(100);
     set_settings(case_settings(CASE_NOISE));
-    first = new();
-    first.make(PATTERN_SCENE, -1);
+    first = new_block(PATTERN_SCENE, -1);
     second = case_beats[CASE_NOISE];
     send_block(first);
     send_block(second);
-    for (int block = 2; block < TILES; block++) begin
-      send_pattern(PATTERN_RANDOM, -1);
-    end
+    send_blocks(TILES - 2, 1);
     beats = new();
     beats.complement(first);
     send_block(beats);
     beats.complement(second);
     send_block(beats);
-    /* verilator unroll_disable */
-    for (int block = TILES + 2; block < 2 * TILES; block++) begin
-      send_pattern(PATTERN_SCENE, -1);
-    end
+    send_blocks(TILES - 2, 0);
     send_block(first);
     send_block(second);
     wait_drained(30000);
@@ -919,14 +878,9 @@ module dre_tb;
     int boundary;
     logic [15:0] data;
     $display("settings: writes during traffic, %0d blocks", BLOCKS);
-    ready_mode = READY_RANDOM;
-    ready_percent = 85;
-    in_gap_percent = 10;
+    set_traffic(READY_RANDOM, 85, 10);
     send_case(CASE_STEP1);
-    /* verilator unroll_disable */
-    for (int block = 1; block < BLOCKS; block++) begin
-      send_pattern(tb_random::below(3) == 0 ? PATTERN_RANDOM : PATTERN_SCENE, -1);
-    end
+    send_blocks(BLOCKS - 1, 3);
     writes = 0;
     mid_load = 0;
     boundary = 0;
@@ -952,9 +906,7 @@ module dre_tb;
     $display("settings: %0d writes (%0d inside a load, %0d near a block start)", writes, mid_load, boundary);
     ready_mode = READY_HIGH;
     wait_drained(30000);
-    cfg_read_setting(ADDR_THRESHOLD, data);
-    cfg_read_setting(ADDR_STEP, data);
-    cfg_read_setting(ADDR_BYPASS, data);
+    read_settings();
     $display("settings: %0d blocks checked, %0d of them with either setting", board.blocks_checked, board.ambiguous_blocks);
     settings_per_block();
   endtask
@@ -1088,8 +1040,7 @@ module dre_tb;
 
   task automatic test_extremes();
     $display("extremes: %0d cases and saturating patterns", CASE_COUNT);
-    ready_mode = READY_HIGH;
-    in_gap_percent = 0;
+    set_traffic(READY_HIGH, 100, 0);
     /* verilator unroll_disable */
     for (int index = 0; index < CASE_COUNT; index++) begin
       send_case(index);
@@ -1139,8 +1090,7 @@ module dre_tb;
   // clk cycles after xreq rises, so the count must keep the drop.
   task automatic drop_after_clear();
     block_data beats;
-    beats = new();
-    beats.make(PATTERN_RANDOM, -1);
+    beats = new_block(PATTERN_RANDOM, -1);
     /* verilator unroll_disable */
     for (int offset = 4; offset <= 8; offset++) begin
       send_beats(beats, 5, -1);
@@ -1163,11 +1113,8 @@ module dre_tb;
     block_data beats;
     int expected_blocks;
     $display("malformed: early, late and missing in_last");
-    ready_mode = READY_RANDOM;
-    ready_percent = 80;
-    in_gap_percent = 5;
-    beats = new();
-    beats.make(PATTERN_RANDOM, -1);
+    set_traffic(READY_RANDOM, 80, 5);
+    beats = new_block(PATTERN_RANDOM, -1);
 
     // early in_last
     send_block(case_beats[CASE_DEFAULTS]);
@@ -1219,10 +1166,8 @@ module dre_tb;
     block_data beats;
     in_item_t item;
     $display("saturation: 65537 one-beat blocks");
-    ready_mode = READY_HIGH;
-    in_gap_percent = 0;
-    beats = new();
-    beats.make(PATTERN_RANDOM, -1);
+    set_traffic(READY_HIGH, 100, 0);
+    beats = new_block(PATTERN_RANDOM, -1);
     item.data = beats.beat[0];
     item.last = 1'b1;
     for (int beat = 0; beat < 65537; beat++) begin
@@ -1241,14 +1186,9 @@ module dre_tb;
     logic [15:0] old_threshold;
     logic [15:0] new_threshold;
     $display("reset: rst_n and cfg_rst_n alone in mid-traffic");
-    ready_mode = READY_RANDOM;
-    ready_percent = 80;
-    in_gap_percent = 0;
+    set_traffic(READY_RANDOM, 80, 0);
     send_case(CASE_STEP2);
-    /* verilator unroll_disable */
-    for (int block = 1; block < 8; block++) begin
-      send_pattern(PATTERN_SCENE, -1);
-    end
+    send_blocks(7, 0);
 
     // rst_n with a write in flight
     wait_blocks(4, 20000);
@@ -1272,10 +1212,7 @@ module dre_tb;
       fail("bench: the resumed stream was not dropped by the feeder model");
     end
     cfg_expect(ADDR_ERRORS, 16'h0001, "ERRORS after the stream resumed mid-block");
-    /* verilator unroll_disable */
-    for (int block = 0; block < 6; block++) begin
-      send_pattern(PATTERN_SCENE, -1);
-    end
+    send_blocks(6, 0);
 
     // rst_n alone, then a read in the first cfg_clk cycle
     cfg_write(ADDR_STEP, 16'h0003);
@@ -1287,9 +1224,7 @@ module dre_tb;
     cfg_expect(ADDR_STEP, 16'h0000, "STEP read in the first cfg_clk cycle after rst_n");
 
     // cfg_rst_n while a write waits, request held
-    for (int block = 0; block < 8; block++) begin
-      send_pattern(PATTERN_SCENE, -1);
-    end
+    send_blocks(8, 0);
     wait_blocks(board.blocks_completed + 2, 20000);
     cfg_read_setting(ADDR_THRESHOLD, old_threshold);
     new_threshold = ~old_threshold & 16'h0fff;
@@ -1447,14 +1382,9 @@ module dre_tb;
     $display("minreset: resets of %0.2f ns (64 clk and at least 10 cfg_clk cycles)", reset_min_ns);
 
     // random traffic, then each reset
-    in_gap_percent = 20;
-    ready_mode = READY_RANDOM;
-    ready_percent = 70;
+    set_traffic(READY_RANDOM, 70, 20);
     send_case(CASE_BYPASS_RANDOM);
-    /* verilator unroll_disable */
-    for (int block = 0; block < 24; block++) begin
-      send_pattern(PATTERN_RANDOM, -1);
-    end
+    send_blocks(24, 1);
     /* verilator unroll_disable */
     for (int kind = 0; kind < 3; kind++) begin
       fork
@@ -1474,9 +1404,7 @@ module dre_tb;
           reset_pulse(kind);
         end
       join
-      cfg_read_setting(ADDR_THRESHOLD, data);
-      cfg_read_setting(ADDR_STEP, data);
-      cfg_read_setting(ADDR_BYPASS, data);
+      read_settings();
     end
     truncate_input();
     ready_mode = READY_HIGH;

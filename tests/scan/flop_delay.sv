@@ -8,58 +8,33 @@
 
 `timescale 1ps/1ps
 
-module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
-  output QN;
-  input D, SE, SI, CLK;
-  wire state;
-  SDFHx1_ASAP7_75t_R_kit u_kit (.QN(state), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-  assign #1 QN = state;
+// wrap one scan flop
+`define SCAN_FLOP_DELAY(cell) \
+module cell (QN, D, SE, SI, CLK); \
+  output QN; \
+  input D, SE, SI, CLK; \
+  wire state; \
+  cell``_kit u_kit (.QN(state), .D(D), .SE(SE), .SI(SI), .CLK(CLK)); \
+  assign #1 QN = state; \
 endmodule
 
-module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
-  output QN;
-  input D, SE, SI, CLK;
-  wire state;
-  SDFHx2_ASAP7_75t_R_kit u_kit (.QN(state), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-  assign #1 QN = state;
+// wrap one flop without scan
+`define FLOP_DELAY(cell) \
+module cell (QN, D, CLK); \
+  output QN; \
+  input D, CLK; \
+  wire state; \
+  cell``_kit u_kit (.QN(state), .D(D), .CLK(CLK)); \
+  assign #1 QN = state; \
 endmodule
 
-module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
-  output QN;
-  input D, SE, SI, CLK;
-  wire state;
-  SDFHx3_ASAP7_75t_R_kit u_kit (.QN(state), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-  assign #1 QN = state;
-endmodule
+`SCAN_FLOP_DELAY(SDFHx1_ASAP7_75t_R)
+`SCAN_FLOP_DELAY(SDFHx2_ASAP7_75t_R)
+`SCAN_FLOP_DELAY(SDFHx3_ASAP7_75t_R)
+`SCAN_FLOP_DELAY(SDFHx4_ASAP7_75t_R)
+`FLOP_DELAY(DFFHQNx1_ASAP7_75t_R)
+`FLOP_DELAY(DFFHQNx2_ASAP7_75t_R)
+`FLOP_DELAY(DFFHQNx3_ASAP7_75t_R)
 
-module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
-  output QN;
-  input D, SE, SI, CLK;
-  wire state;
-  SDFHx4_ASAP7_75t_R_kit u_kit (.QN(state), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-  assign #1 QN = state;
-endmodule
-
-module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
-  output QN;
-  input D, CLK;
-  wire state;
-  DFFHQNx1_ASAP7_75t_R_kit u_kit (.QN(state), .D(D), .CLK(CLK));
-  assign #1 QN = state;
-endmodule
-
-module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
-  output QN;
-  input D, CLK;
-  wire state;
-  DFFHQNx2_ASAP7_75t_R_kit u_kit (.QN(state), .D(D), .CLK(CLK));
-  assign #1 QN = state;
-endmodule
-
-module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
-  output QN;
-  input D, CLK;
-  wire state;
-  DFFHQNx3_ASAP7_75t_R_kit u_kit (.QN(state), .D(D), .CLK(CLK));
-  assign #1 QN = state;
-endmodule
+`undef SCAN_FLOP_DELAY
+`undef FLOP_DELAY
