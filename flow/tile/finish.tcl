@@ -1,5 +1,6 @@
 # Tile fill, final database and streams
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/../steps.tcl
 
 read_db $build/route.odb
 source $platform/setRC.tcl
@@ -29,87 +30,20 @@ while {[llength $nets]} {
 }
 puts "finish: $swapped scan enable buffers swapped to SLVT"
 
-# fill the rows with plain filler of every flavor in the tile, no decap
-set fillers {}
-foreach flavor {L SL R} {
-  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fillers
-check_placement -verbose
+# fill, connect the supplies and check the port buffers
+fill_and_connect $block
+check_port_buffers $block
 
-# connect every new cell to the supplies and count what stays loose
-global_connect
-set loose 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-    if {[$iterm getNet] eq "NULL"} { incr loose }
-  }
-}
-if {$loose} {
-  error "finish: $loose supply pins are on no net"
-}
-
-# check that a buffer or an inverter drives every output port
-set unbuffered {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set driver ""
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[[$iterm getInst] getMaster] getName]
-    }
-  }
-  if {![regexp {^(BUF|INV)} $driver]} {
-    lappend unbuffered [$bterm getName]
-  }
-}
-if {[llength $unbuffered]} {
-  error "finish: no buffer drives the output ports $unbuffered"
-}
-
-# Write the database and the DEF before extraction, which drops the router's
-# patches from the block.
-write_db $build/final.odb
-write_def $build/final.def
-set physical_only [lmap name {TAPCELL FILLER FILLERxp5} { list ${name}_ASAP7_75t_L ${name}_ASAP7_75t_SL ${name}_ASAP7_75t_R }]
-write_verilog -remove_cells [concat {*}$physical_only] $build/final.v
-puts "finish: wrote final.odb, final.def and final.v"
-
-# Stream the GDS with a run-time copy of the platform's KLayout technology,
-# whose LEF paths count from the folder of the DEF.
-set stream $build/stream
-file mkdir $stream
-set def_folder [file normalize $build]
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-foreach flavor {L SL R} {
-  lappend lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $platform/KLayout/asap7.lyt --output $stream/dre_tile.lyt \
-  --lef-files {*}$lefs --reference-dir $def_folder
-set cell_gds [lmap flavor {L SL R} { file normalize $platform/gds/asap7sc7p5t_28_${flavor}_220121a.gds }]
-set start [clock seconds]
-exec klayout -zz -rd design_name=dre_tile -rd in_def=$def_folder/final.def \
-  -rd in_files=[join $cell_gds " "] -rd seal_file= -rd out_file=$def_folder/final.gds \
-  -rd tech_file=$stream/dre_tile.lyt -rd layer_map= \
-  -r $::env(FLOW_HOME)/util/def2stream.py >& $stream/stream.log
-puts "finish: streamed final.gds in [expr {[clock seconds] - $start}] s"
+# write the final views and stream the GDS
+write_final
+stream_gds dre_tile {} {}
 
 # draw the routed tile
-exec klayout -zz -rd gds=$def_folder/final.gds -rd layers=$platform/KLayout/asap7.lyp \
+exec klayout -zz -rd gds=[file normalize $build]/final.gds -rd layers=$platform/KLayout/asap7.lyp \
   -rd png=$reports/final.png -r $::env(FLOW_DIR)/layout_picture.py
 
-# Extract with the platform's rules. ASAP7 has one set, so the same SPEF is
-# read at both corners, once for each.
-set start [clock seconds]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/final.spef
-}
-puts "finish: extracted in [expr {[clock seconds] - $start}] s"
+# extract at both corners
+extract_final
 
 # Read the SDC on the extracted wires, so that the port budgets count from
 # the mean clock arrival as sign-off measures it.

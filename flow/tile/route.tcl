@@ -1,5 +1,6 @@
 # Tile routing
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/../steps.tcl
 
 read_db $build/cts.odb
 source $platform/setRC.tcl
@@ -12,20 +13,7 @@ set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 set results {}
 
-# Route globally and stop on any overflow, because the detailed router takes
-# hours on a congested tile and ends with shorts all the same.
-proc route_globally {stage args} {
-  global reports
-  set messages ""
-  set failed [catch {tee -variable messages [list global_route -verbose -congestion_report_file $reports/${stage}_congestion.rpt {*}$args]}]
-  set overflow unknown
-  regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow
-  puts "route: $stage global routing overflow $overflow"
-  if {$failed || $overflow ne "0"} {
-    error "route: $stage global routing overflows ($overflow), see $reports/${stage}_congestion.rpt"
-  }
-  return $overflow
-}
+# route globally
 set start [clock seconds]
 set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
@@ -54,12 +42,8 @@ lappend results {*}[lmap line [report_corners "route: repaired"] { string cat re
 puts "route: repair took [expr {[clock seconds] - $start}] s"
 
 # route in detail
-set start [clock seconds]
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
-set violations [drt::detailed_route_num_drvs]
+set violations [route_in_detail route -output_maze $build/route_maze.log -drc_report_iter_step 5]
 lappend results "router_violations $violations"
-puts "route: detailed routing took [expr {[clock seconds] - $start}] s, $violations violations"
 
 # ASAP7 has no antenna rules, so this is expected to find nothing
 check_antennas -report_file $reports/route_antennas.txt

@@ -1,6 +1,7 @@
 # Top-level timing ECO on the routed database
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../steps.tcl
 read_db $build/route.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -59,18 +60,9 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # route in detail
-set start [clock seconds]
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
+set violations [route_in_detail eco]
 lappend results "router_violations $violations"
-puts "eco: detailed routing took [expr {[clock seconds] - $start}] s, $violations violations"
-
-# count the hold buffers after the repair
-set hold_buffers 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} { incr hold_buffers }
-}
-lappend results "hold_buffers $hold_buffers" "run_time_s [expr {[clock seconds] - $stage_start}]"
+lappend results "hold_buffers [count_hold_buffers $block]" "run_time_s [expr {[clock seconds] - $stage_start}]"
 
 set report [open $reports/eco.txt w]
 puts $report [join $results \n]

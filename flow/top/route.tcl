@@ -1,6 +1,7 @@
 # Top-level routing
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../steps.tcl
 read_db $build/cts.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -11,21 +12,6 @@ top_read_sdc $::env(TOP_SDC)
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 set results {}
-
-# Route globally and stop on any overflow, because the detailed router takes
-# hours on a congested top and ends with shorts all the same.
-proc route_globally {stage args} {
-  global reports
-  set messages ""
-  set failed [catch {tee -variable messages [list global_route -verbose -congestion_report_file $reports/${stage}_congestion.rpt {*}$args]}]
-  set overflow unknown
-  regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow
-  puts "route: $stage global routing overflow $overflow"
-  if {$failed || $overflow ne "0"} {
-    error "route: $stage global routing overflows ($overflow), see $reports/${stage}_congestion.rpt"
-  }
-  return $overflow
-}
 
 # route globally
 set start [clock seconds]
@@ -58,19 +44,9 @@ lappend results {*}[report_corners "route: repaired"]
 puts "route: repair took [expr {[clock seconds] - $start}] s"
 
 # route in detail
-set start [clock seconds]
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
-set violations [drt::detailed_route_num_drvs]
+set violations [route_in_detail route -output_maze $build/route_maze.log -drc_report_iter_step 5]
 lappend results "router_violations $violations"
-puts "route: detailed routing took [expr {[clock seconds] - $start}] s, $violations violations"
-
-# count the hold buffers after both repairs
-set hold_buffers 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} { incr hold_buffers }
-}
-lappend results "hold_buffers $hold_buffers" "run_time_s [expr {[clock seconds] - $stage_start}]"
+lappend results "hold_buffers [count_hold_buffers $block]" "run_time_s [expr {[clock seconds] - $stage_start}]"
 
 set report [open $reports/route.txt w]
 puts $report [join $results \n]
