@@ -162,14 +162,22 @@ Every run of the folded bench prints the same block, beat, transfer and drop
 counts as the bench before the fold, and no check was removed. The messages
 of the THRESHOLD and ``cfg_ack`` checks are worded differently.
 
-The tool still lists the openings of ``test_stall`` and ``test_minreset``
-as alike in shape. They set different traffic and send different patterns,
-and were left as they are.
-
-The port declarations of ``tb/dre_tb.sv`` and ``tests/reset_x/reset_x_tb.sv``
-were left apart. The two benches start ``out_ready`` at different values,
-the Icarus bench declares the outputs as nets, and a shared file would have
-to be an include that neither ``design.json`` nor ``tests/reset_x.sh`` names.
+A later fold (commit 98d355b) took the rest. The traffic set-up and the
+block loops of the tests became ``set_traffic``, ``send_blocks`` and
+``new_block``, both monitors' reset counting ``count_reset``, the settings
+read-back ``read_settings`` and the case-file mismatch checks ``fail_case``.
+The ports and the ``dre`` instance of ``tb/dre_tb.sv`` and
+``tests/reset_x/reset_x_tb.sv`` are now in ``tb/dre_tb_dut.svh``, which both
+benches include from the project's root, and each bench declares
+``out_ready`` with its own start value. The seven flop wrappers of
+``tests/scan/flop_delay.sv`` became two macros. The bench logs of all 11
+runs at both levels are the same line for line, and coverage and mutants are
+unchanged (dre 700/702 lines, 280/282 branches, 30/30 mutants; dre_tile
+431/433, 166/168, 29/30). The reset, scan shift and bank read checks pass
+and still fail on their damaged inputs, and the tile's gate-level
+simulation passes with the include (22 of 22). The tool still pairs the
+clk and cfg_clk monitors' variable declarations and the openings of two
+tests that set different traffic, which are not repeated logic.
 
 Sustained workload
 ==================
