@@ -26,12 +26,14 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-# Repair setup at SS and then hold at both corners. The hold margin covers
-# the difference between this extraction and sign-off's.
+# Repair setup at SS and then hold at both corners. The margins cover the
+# difference between this extraction and sign-off's. Without a setup margin
+# the repair stopped at +0.5 ps on out_ready, and the rerouted nets then
+# read -4.9 ps at sign-off (R12).
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 10} message]} {
+repair_timing -setup -setup_margin 10 -repair_tns 100
+if {[catch {repair_timing -hold -setup_margin 10 -hold_margin 5 -repair_tns 100 -max_buffer_percent 10} message]} {
   puts "eco: hold repair stopped: $message"
 }
 detailed_placement
