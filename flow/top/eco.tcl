@@ -26,13 +26,44 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-# Repair setup at SS and then hold at both corners. The margins cover the
-# difference between this extraction and sign-off's. Without a setup margin
-# the repair stopped at +0.5 ps on out_ready, and the rerouted nets then
-# read -4.9 ps at sign-off (R12).
+# Swap the logic behind out_ready to SLVT. Its paths into the collector's
+# output and skid flops are the only setup misses left after routing, and
+# a repair with a setup margin stopped here with RSZ-0074 in R12. A swap of
+# flavor keeps the footprint, so every wire stays as routed. Hold buffers
+# keep their flavor.
+set db [ord::get_db]
+set nets [list [[$block findBTerm out_ready] getNet]]
+set seen {}
+set swapped 0
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $seen $name] || [$inst findITerm CLK] ne "NULL"} continue
+    dict set seen $name 1
+    set master [[$inst getMaster] getName]
+    if {![string match hold* $name] && [string match *_ASAP7_75t_L $master]} {
+      $inst swapMaster [$db findMaster [regsub {_L$} $master _SL]]
+      incr swapped
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+lappend results "out_ready_cells_swapped $swapped"
+puts "eco: $swapped cells behind out_ready swapped to SLVT"
+
+# Repair setup at SS and then hold at both corners. The hold margin covers
+# the difference between this extraction and sign-off's, and the setup
+# margin keeps hold buffers off the paths that the swap sped up.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -repair_tns 100
 if {[catch {repair_timing -hold -setup_margin 10 -hold_margin 5 -repair_tns 100 -max_buffer_percent 10} message]} {
   puts "eco: hold repair stopped: $message"
 }
@@ -61,8 +92,40 @@ lappend results "eco_nets_rerouted [dict size $touched]"
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# route in detail
-set violations [route_in_detail eco]
+# Route in detail. The router can stop with DRT-1231 on a pin of a net
+# that the repair did not touch, whose access a new neighbour has taken.
+# Drop that net's wires as well and route again.
+for {set attempt 1} {1} {incr attempt} {
+  set messages ""
+  if {![catch {tee -variable messages [list route_in_detail eco]} failure]} {
+    set violations [drt::detailed_route_num_drvs]
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+  if {$attempt == 4 || ![llength $pins]} {
+    error "eco: detailed routing failed: $failure"
+  }
+  foreach {match pin_name} $pins {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set iterm NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on $pin_name, which has no access point"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: routing the net of $pin_name again, since the pin had no access point"
+  }
+}
 lappend results "router_violations $violations"
 lappend results "hold_buffers [count_hold_buffers $block]" "run_time_s [expr {[clock seconds] - $stage_start}]"
 
