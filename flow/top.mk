@@ -42,7 +42,7 @@ $(TOP_STAMPS)/cts: $(TOP_BUILD)/place.odb FORCE
 $(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $<
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $< $(TOP_BUILD)/route.spef
+	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $< $(TOP_BUILD)/route.spef
 $(TOP_STAMPS)/final: $(TOP_BUILD)/eco.odb FORCE
 	@STAMP_VARS="tile_gds $(wildcard $(TOP_TILE_GDS))" $(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/finish.tcl \
 	  $(TOP_SDC) $(wildcard $(TOP_TILE_GDS)) $<
@@ -70,7 +70,8 @@ $(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/6_route.log $(TOP_FLOW)/route.tcl
 
 $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
-	$(TOP_OPENROAD) -log $(TOP_LOGS)/7_eco.log $(TOP_FLOW)/eco.tcl
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/7_eco.log $(TOP_FLOW)/eco.tcl || \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/7_eco_retry.log $(TOP_FLOW)/eco_retry.tcl
 
 $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/8_final.log $(TOP_FLOW)/finish.tcl

@@ -92,40 +92,17 @@ lappend results "eco_nets_rerouted [dict size $touched]"
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Route in detail. The router can stop with DRT-1231 on a pin of a net
-# that the repair did not touch, whose access a new neighbour has taken.
-# Drop that net's wires as well and route again.
-for {set attempt 1} {1} {incr attempt} {
-  set messages ""
-  if {![catch {tee -variable messages [list route_in_detail eco]} failure]} {
-    set violations [drt::detailed_route_num_drvs]
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-  if {$attempt == 4 || ![llength $pins]} {
-    error "eco: detailed routing failed: $failure"
-  }
-  foreach {match pin_name} $pins {
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    set iterm NULL
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: no net on $pin_name, which has no access point"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: routing the net of $pin_name again, since the pin had no access point"
-  }
-}
+# Save the repaired block before routing. The router can stop with
+# DRT-1231 on the pin of a net that the repair did not touch, and routing
+# again in the same session then left 277 markers. eco_retry.tcl routes
+# the saved block again in a session of its own.
+write_db $build/eco_placed.odb
+set report [open $reports/eco_placed.txt w]
+puts $report [join $results \n]
+close $report
+
+# route in detail
+set violations [route_in_detail eco]
 lappend results "router_violations $violations"
 lappend results "hold_buffers [count_hold_buffers $block]" "run_time_s [expr {[clock seconds] - $stage_start}]"
 
