@@ -44,7 +44,7 @@ $(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb FORCE
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $< $(TOP_BUILD)/route.spef
 $(TOP_STAMPS)/final: $(TOP_BUILD)/eco.odb FORCE
-	@STAMP_VARS="tile_gds $(wildcard $(TOP_TILE_GDS))" $(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/finish.tcl \
+	@STAMP_VARS="tile_gds $(wildcard $(TOP_TILE_GDS))" $(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/hold_swap.tcl $(TOP_FLOW)/finish.tcl \
 	  $(TOP_SDC) $(wildcard $(TOP_TILE_GDS)) $<
 
 # stages
@@ -74,6 +74,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/7_eco_retry.log $(TOP_FLOW)/eco_retry.tcl
 
 $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/8_hold_swap.log $(TOP_FLOW)/hold_swap.tcl
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/8_final.log $(TOP_FLOW)/finish.tcl
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final clean-top

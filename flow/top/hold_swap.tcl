@@ -1,0 +1,60 @@
+# Hold repair by flavor swap on the routed top
+
+source [file dirname [info script]]/corners.tcl
+read_db $build/eco.odb
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Time the ECO's result on its own extraction. This session writes no
+# database, because extraction drops the router's patches from the block.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/hold_swap.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/hold_swap.spef
+}
+set ::clock_tree_built 1
+top_read_sdc $::env(TOP_SDC)
+report_corners "hold swap: before"
+
+# Swap the LVT logic on each path with less than 3 ps of hold at FF to RVT.
+# The footprint is the same, so the routed wires stay. The routed top
+# missed hold by 1.9 ps into an SRAM's inputs in the clean build, where
+# the ECO's hold repair had left 5 ps on the route stage's extraction.
+set swaps {}
+for {set round 1} {$round <= 4} {incr round} {
+  set changed 0
+  foreach end [find_timing_paths -path_delay min -scenes ff -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    if {[$end slack] >= 3e-12} break
+    foreach pin [[$end path] pins] {
+      set pin_name [get_full_name $pin]
+      set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [string match clk* [$inst getName]]} continue
+      if {![string match *_ASAP7_75t_L [$master getName]]} continue
+      set slower [regsub {_L$} [$master getName] _R]
+      replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */$slower] 0]
+      dict set swaps [$inst getName] $slower
+      incr changed
+    }
+  }
+  puts "hold swap: round $round swapped $changed cells"
+  if {!$changed} break
+}
+set results [report_corners "hold swap: after"]
+
+# stop if the swap cost setup or left hold
+set setup [lindex [find_timing_paths -path_delay max -scenes ss -sort_by_slack] 0]
+set hold [lindex [find_timing_paths -path_delay min -scenes ff -sort_by_slack] 0]
+if {[$setup slack] < 0 || [$hold slack] < 0} {
+  error "hold swap: setup [sta::format_time [$setup slack] 1] ps at SS, hold [sta::format_time [$hold slack] 1] ps at FF after the swap"
+}
+
+# list the swaps for the final stage
+set list [open $build/hold_swaps.txt w]
+dict for {name master} $swaps {
+  puts $list [list $name $master]
+}
+close $list
+puts "hold swap: [dict size $swaps] cells to RVT"
