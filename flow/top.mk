@@ -74,8 +74,12 @@ $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/7_eco_retry.log $(TOP_FLOW)/eco_retry.tcl
 
 $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
-	$(TOP_OPENROAD) -log $(TOP_LOGS)/8_hold_swap.log $(TOP_FLOW)/hold_swap.tcl
+	rm -f $(TOP_BUILD)/hold_swaps.txt
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/8_final.log $(TOP_FLOW)/finish.tcl
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/8_hold_swap.log $(TOP_FLOW)/hold_swap.tcl
+	if [ -s $(TOP_BUILD)/hold_swaps.txt ]; then \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/8_final_swapped.log $(TOP_FLOW)/finish.tcl; \
+	else rm -f $(TOP_BUILD)/hold_swaps.txt; fi
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final clean-top
 top-synth: $(TOP_BUILD)/1_synth.v

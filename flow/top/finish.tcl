@@ -32,15 +32,17 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed nets renamed apart from a cell or port of the same name"
 
-# apply the flavor swaps of the hold swap step
-set swap_list [open $build/hold_swaps.txt]
+# apply the flavor swaps of the hold swap step, on the second pass
 set swapped 0
-while {[gets $swap_list line] >= 0} {
-  lassign $line name master
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  incr swapped
+if {[file exists $build/hold_swaps.txt]} {
+  set swap_list [open $build/hold_swaps.txt]
+  while {[gets $swap_list line] >= 0} {
+    lassign $line name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    incr swapped
+  }
+  close $swap_list
 }
-close $swap_list
 lappend results "hold_swaps $swapped"
 puts "finish: $swapped cells swapped to RVT for hold"
 

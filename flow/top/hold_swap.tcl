@@ -1,26 +1,23 @@
 # Hold repair by flavor swap on the routed top
 
 source [file dirname [info script]]/corners.tcl
-read_db $build/eco.odb
+read_db $build/final.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# Time the ECO's result on its own extraction. This session writes no
-# database, because extraction drops the router's patches from the block.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/hold_swap.spef
+# time the final database on its own extraction
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/hold_swap.spef
+  read_spef -corner $corner $build/final.spef
 }
 set ::clock_tree_built 1
 top_read_sdc $::env(TOP_SDC)
 report_corners "hold swap: before"
 
 # Swap the LVT logic on each path with less than 3 ps of hold at FF to RVT.
-# The footprint is the same, so the routed wires stay. The routed top
-# missed hold by 1.9 ps into an SRAM's inputs in the clean build, where
-# the ECO's hold repair had left 5 ps on the route stage's extraction.
+# The footprint is the same, so the routed wires stay, and the final stage
+# runs again with the list. The routed top missed hold by 1.9 ps into an
+# SRAM's inputs in the clean build, where the ECO's hold repair had left
+# 5 ps on the route stage's extraction.
 set swaps {}
 for {set round 1} {$round <= 4} {incr round} {
   set changed 0
@@ -45,13 +42,13 @@ for {set round 1} {$round <= 4} {incr round} {
 set results [report_corners "hold swap: after"]
 
 # stop if the swap cost setup or left hold
-set setup [lindex [find_timing_paths -path_delay max -scenes ss -sort_by_slack] 0]
-set hold [lindex [find_timing_paths -path_delay min -scenes ff -sort_by_slack] 0]
-if {[$setup slack] < 0 || [$hold slack] < 0} {
-  error "hold swap: setup [sta::format_time [$setup slack] 1] ps at SS, hold [sta::format_time [$hold slack] 1] ps at FF after the swap"
+set setup [[lindex [find_timing_paths -path_delay max -scenes ss -sort_by_slack] 0] slack]
+set hold [[lindex [find_timing_paths -path_delay min -scenes ff -sort_by_slack] 0] slack]
+if {$setup < 0 || $hold < 0} {
+  error "hold swap: setup [sta::format_time $setup 1] ps at SS, hold [sta::format_time $hold 1] ps at FF after the swap"
 }
 
-# list the swaps for the final stage
+# list the swaps for the final stage, none if hold is met
 set list [open $build/hold_swaps.txt w]
 dict for {name master} $swaps {
   puts $list [list $name $master]
