@@ -31,6 +31,8 @@ R10    ``dre``       95f9e0e     GDS, full sign-off   +7.5    0       +3.1 FF   
                                                                                                  hold buffers, 5.02% drop
 R11    ``dre_tile``  90667d7     GDS, views,          +22.4   0       +8.7 FF   0         0      20,817 cells, 3,348 um2,
                                   SIGNOFF PASS                                                   61.8% utilization
+R12    ``dre``       e7d817c     GDS, full sign-off   +13.9   0       +2.3 FF   0         0      20,968 own cells, 1,862
+                                  (not recorded)                                                 hold buffers, 1.40% drop
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -59,6 +61,9 @@ Records:
   their RTL value, against the R11 tile.
 - ``r11-tile-rebuild.rst``: the tile rebuilt with ``scan_en`` given the
   shift mode's period in the flow, and signed off again.
+- ``r12-top-grid-ports.rst``: the core grid taken to the rows beside the
+  tiles, the scan ports on their edge with a buffer each, and the ECO's
+  swap of the logic behind ``out_ready``.
 
 RTL freeze
 ==========
