@@ -13,12 +13,40 @@ set ::clock_tree_built 1
 top_read_sdc $::env(TOP_SDC)
 report_corners "hold swap: before"
 
+# Swap the LVT buffers that drive register clock pins with over 58 ps of
+# slew at SS to SLVT, which sharpens their own edge. One gated leaf of the
+# collector spreads over 28 um in the clean build and reached 60.8 ps at TT
+# against 60 ps, almost all of it in the wire. Hold is then timed with
+# the faster edge.
+set swaps {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] < 58.0} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set name [string map {[ \\[ ] \\]} [get_full_name $cell]]
+    if {[$block findInst $name] eq "NULL"} {
+      error "hold swap: no cell [get_full_name $cell] in the database"
+    }
+    set master [get_property $cell ref_name]
+    if {[dict exists $swaps $name] || ![string match BUF*_ASAP7_75t_L $master]} continue
+    set faster [regsub {_L$} $master _SL]
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    dict set swaps $name $faster
+    puts "hold swap: $name to $faster for the clock slew at [get_full_name $pin]"
+  }
+}
+set clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+}
+puts [format "hold swap: register clock slew at most %.1f ps at SS" $clock_slew]
+set results [report_corners "hold swap: clock buffers swapped"]
+
 # Swap the LVT logic on each path with less than 3 ps of hold at FF to RVT.
 # The footprint is the same, so the routed wires stay, and the final stage
 # runs again with the list. The routed top missed hold by 1.9 ps into an
 # SRAM's inputs in the clean build, where the ECO's hold repair had left
 # 5 ps on the route stage's extraction.
-set swaps {}
 for {set round 1} {$round <= 4} {incr round} {
   set changed 0
   foreach end [find_timing_paths -path_delay min -scenes ff -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
@@ -54,4 +82,4 @@ dict for {name master} $swaps {
   puts $list [list $name $master]
 }
 close $list
-puts "hold swap: [dict size $swaps] cells to RVT"
+puts "hold swap: [dict size $swaps] cells to swap"
