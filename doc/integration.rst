@@ -11,15 +11,13 @@ you need before placing it. The ports, formats and protocols are defined in
 the Hureaulite-DRE interface and the design in the Hureaulite-DRE
 specification.
 
-Every figure names the run that produced it: R11 for the tile and R10 for
-the top. The tables between the markers ``.. generated`` and ``.. end of
+Every figure names the run that produced it, the release run R13 at
+both levels. The tables between the markers ``.. generated`` and ``.. end of
 generated`` are written by ``flow/integration_tables.py`` from the views,
 the reports and the sign-off results of those runs, and ``make
 integration-doc`` writes them again after a new run, whose name and commit
-are set in ``flow/views.mk``. The top is not signed off yet. Its full
-sign-off in R10 ended open, with the static drop over its share at the
-clock buffers around the tree's leaves and one scan output without a port
-buffer, and the top's figures will change when those are fixed.
+are set in ``flow/views.mk``. Both levels are signed off in release 1.0
+(commit 20e95f5).
 
 Views
 =====
@@ -85,9 +83,9 @@ design within the last column.
 ======  ==========  =========  ===========================  =============================  ========================  ===
 Corner  Setup (ps)  Hold (ps)  Latest clock to output (ps)  Earliest clock to output (ps)  Without OCV, within (ps)  Run
 ======  ==========  =========  ===========================  =============================  ========================  ===
-SS      31.1        29.9       33.6                         54.1                           1.6                       R10
-TT      23.0        22.1       24.7                         39.0                           1.2                       R10
-FF      18.6        17.8       19.7                         30.2                           0.9                       R10
+SS      30.4        28.4       33.6                         54.4                           1.8                       R13
+TT      22.7        21.3       24.8                         39.5                           1.3                       R13
+FF      18.4        17.3       19.8                         31.0                           1.1                       R13
 ======  ==========  =========  ===========================  =============================  ========================  ===
 
 .. end of generated views
@@ -122,7 +120,6 @@ Outline 453.492 x 231.390 um, origin at the south-west corner.
 =====  ===================  =====  =====  ================  =============================================
 Edge   Pins                 Count  Layer  Position (um)     Function
 =====  ===================  =====  =====  ================  =============================================
-west   ``scan_in[9:8]``     2      M4     62.94 to 63.18    scan chain inputs
 west   ``in_valid``         1      M4     115.26            input stream, beat valid
 west   ``in_last``          1      M4     115.50            input stream, last beat of a block
 west   ``in_data[55:0]``    56     M4     115.74 to 128.94  input stream, four pixels
@@ -137,15 +134,14 @@ north  ``cfg_rst_n``        1      M5     19.74             register-port reset,
 north  ``cfg_we``           1      M5     21.42             register port, write
 north  ``scan_in[7:0]``     8      M5     115.74 to 431.34  scan chain inputs
 north  ``clk``              1      M5     227.58            core clock, 941 ps
-east   ``scan_in[15:14]``   2      M4     62.94 to 63.18    scan chain inputs
 east   ``out_valid``        1      M4     107.58            output stream, beat valid
 east   ``out_first``        1      M4     107.82            output stream, first beat of a block
 east   ``out_last``         1      M4     108.06            output stream, last beat of a block
 east   ``out_data[39:0]``   40     M4     108.30 to 117.66  output stream, four pixels
 east   ``out_tile[2:0]``    3      M4     117.90 to 118.38  output stream, tile of the beat
 east   ``out_ready``        1      M4     118.62            output stream, beat accepted
-south  ``scan_in[16:10]``   5      M5     1.02 to 327.18    scan chain inputs
-south  ``scan_out[16:0]``   17     M5     21.66 to 431.10   scan chain outputs
+south  ``scan_in[16:8]``    9      M5     1.02 to 337.26    scan chain inputs
+south  ``scan_out[16:0]``   17     M5     21.42 to 431.58   scan chain outputs
 south  ``scan_en``          1      M5     115.74            scan shift enable, 0 in operation
 south  ``rst_n``            1      M5     226.62            core reset, active low, asynchronous
 =====  ===================  =====  =====  ================  =============================================
@@ -162,7 +158,7 @@ and the south tile. The western SRAM of a pair is mirrored (MY) so that
 both pin sides face the channel between them. The feeder sits at the west
 end of the spine beside the input pins, the collector at the east end
 beside the output pins, and the register port in the north-west corner.
-Positions are from the R10 database.
+Positions are from the R13 database.
 
 .. generated macros
 
@@ -337,17 +333,17 @@ tile and 2.5% at the top. Each level's drop is measured with ideal supplies
 at its own pins, the tile's at its M6 straps and the top's at the bump
 points above, so the two add. The worst point is in the level's own
 coordinates. The top's drop rests on the SRAMs' estimated 3.5 mW each, and
-R10 and R11 are judged against the shares of 0.5% and 2.5%.
+R13 is judged against the shares of 0.5% and 2.5%.
 
 .. generated drop
 
 =============  ====  ===========  =====  =============  =====  =======  ===
 Level          Rail  Static drop  mV     Worst at (um)  Share  Verdict  Run
 =============  ====  ===========  =====  =============  =====  =======  ===
-tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R11
-tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R11
-top, estimate  VDD   5.02%        35.10  178.0, 167.1   2.5%   not met  R10
-top, estimate  VSS   2.83%        19.80  67.9, 64.3     2.5%   not met  R10
+tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R13
+tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R13
+top, estimate  VDD   1.64%        11.50  146.6, 116.4   2.5%   met      R13
+top, estimate  VSS   1.41%        9.88   356.6, 144.7   2.5%   met      R13
 =============  ====  ===========  =====  =============  =====  =======  ===
 
 .. end of generated drop
@@ -362,8 +358,8 @@ estimate, so it is an estimate too.
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 Level          Corner  Total (mW)  Clock (mW)  Leakage (mW)  Tiles and SRAMs (mW)  Workload (us)  Run
 =============  ======  ==========  ==========  ============  ====================  =============  ===
-tile           TT      9.2         2.99        0.05          none                  15.9           R11
-top, estimate  TT      194.4       8.99        2.10          178.1                 15.9           R10
+tile           TT      9.2         2.99        0.05          none                  15.9           R13
+top, estimate  TT      194.5       9.07        2.10          178.1                 15.9           R13
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 
 .. end of generated power
@@ -384,13 +380,13 @@ only the register port's 40 registers.
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 Level  Clock        Corner  Registers  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)  Run
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
-tile   ``clk``      SS      4390       180.3          193.6      207.6        27.3       R11
-tile   ``clk``      TT      4390       131.4          140.3      149.0        17.7       R11
-tile   ``clk``      FF      4390       104.7          111.1      118.2        13.5       R11
-top    ``clk``      SS      6527       402.5          446.8      483.3        80.8       R10
-top    ``clk``      FF      6527       249.0          275.3      302.1        53.1       R10
-top    ``cfg_clk``  SS      40         49.8           50.2       50.6         0.8        R10
-top    ``cfg_clk``  FF      40         29.0           29.5       29.9         0.9        R10
+tile   ``clk``      SS      4390       180.1          193.4      206.7        26.6       R13
+tile   ``clk``      TT      4390       131.3          140.1      148.6        17.2       R13
+tile   ``clk``      FF      4390       104.8          111.0      117.8        13.0       R13
+top    ``clk``      SS      6527       408.6          447.2      475.8        67.2       R13
+top    ``clk``      FF      6527       251.3          275.7      298.4        47.2       R13
+top    ``cfg_clk``  SS      40         49.9           50.4       50.8         0.8        R13
+top    ``cfg_clk``  FF      40         29.4           29.8       30.3         0.9        R13
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 
 .. end of generated clocks
@@ -398,8 +394,8 @@ top    ``cfg_clk``  FF      40         29.0           29.5       29.9         0.
 The arrivals are from the clock port with the sign-off's driving cell,
 ``BUFx4_ASAP7_75t_R``, in front of it. At the top the table counts the
 top's own registers. The tiles' registers, at their clock pin plus the
-tile's insertion, lie 1.8 ps before the top's mean at SS and 1.1 ps at FF
-(R10). The
+tile's insertion, lie 3.7 ps before the top's mean at SS and 2.6 ps at FF
+(R13, flow report). The
 sign-off limits a register clock pin's slew to 60 ps at TT.
 
 .. generated clock slews
@@ -407,8 +403,8 @@ sign-off limits a register clock pin's slew to 60 ps at TT.
 =====  ====================================  ==========  =========  ===
 Level  Worst register clock slew at TT (ps)  Limit (ps)  Pins over  Run
 =====  ====================================  ==========  =========  ===
-tile   22.14                                 60          0 of 4390  R11
-top    35.494                                60          0 of 6567  R10
+tile   23.013                                60          0 of 4390  R13
+top    59.757                                60          0 of 6567  R13
 =====  ====================================  ==========  =========  ===
 
 .. end of generated clock slews
@@ -424,12 +420,12 @@ insertion to balance your neighbouring registers against.
 ===========  ======  ====================  ==========================  =================================  ===
 Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers' mean from the pin (ps)  Run
 ===========  ======  ====================  ==========================  =================================  ===
-``clk``      SS      2.59                  19.6                        436.6                              R10
-``clk``      TT      2.77                  12.9                        330.4                              R10
-``clk``      FF      3.05                  9.7                         270.7                              R10
-``cfg_clk``  SS      3.12                  21.2                        38.6                               R10
-``cfg_clk``  TT      3.30                  14.1                        29.4                               R10
-``cfg_clk``  FF      3.58                  10.6                        24.3                               R10
+``clk``      SS      2.59                  19.6                        437.0                              R13
+``clk``      TT      2.77                  12.9                        330.9                              R13
+``clk``      FF      3.05                  9.7                         271.1                              R13
+``cfg_clk``  SS      3.09                  21.1                        38.9                               R13
+``cfg_clk``  TT      3.27                  14.1                        29.7                               R13
+``cfg_clk``  FF      3.54                  10.5                        24.7                               R13
 ===========  ======  ====================  ==========================  =================================  ===
 
 .. end of generated clock pins
@@ -437,7 +433,7 @@ Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers
 The block's constraints carry 28 ps of setup and 8 ps of hold uncertainty
 on both clocks, in both modes. The jitter of your clock at the pin and any
 skew between your tree and the block's insertion must be taken within
-these. At R10 the block has 7.5 ps of setup margin left at SS beyond them.
+these. At R13 the block has 18.7 ps of setup margin left at SS beyond them.
 
 Port budgets
 ============
@@ -582,9 +578,9 @@ The top has 17 chains:
      - ``scan_in[16]``, the 40 ``cfg_clk`` registers, ``scan_out[16]``
      - 40
 
-A tile chain holds 1,096 to 1,098 flops (R11), and each top chain also
-takes about a sixteenth of the top's 6,527 ``clk`` registers, 407 or 408
-(R10), so chains 0 to 15 hold 2,601 to 2,604 flops. All 17 chains shift on
-the final netlist (R10). No chain mixes the two clocks, and none ends on a
+A tile chain holds 1,096 to 1,098 flops, and each top chain also takes
+about a sixteenth of the top's 6,527 ``clk`` registers, 407 or 408, so
+chains 0 to 15 hold 2,601 to 2,604 flops. All 17 chains shift on the final
+netlist (R13). No chain mixes the two clocks, and none ends on a
 synchronizer's first stage. In functional operation you must hold
 ``scan_en`` at 0.

@@ -78,10 +78,10 @@ views: $(VIEWS_TOP_OUT)/dre.lef $(VIEWS_TOP_OUT)/dre.gds $(VIEWS_TILE_OUT)/dre_t
 
 # Tables of the integration notes, from the views, the reports and the
 # sign-off results of the runs named here
-INTEGRATION_TOP_RUN ?= R10
-INTEGRATION_TOP_COMMIT ?= 95f9e0e
-INTEGRATION_TILE_RUN ?= R11
-INTEGRATION_TILE_COMMIT ?= 90667d7
+INTEGRATION_TOP_RUN ?= R13
+INTEGRATION_TOP_COMMIT ?= 20e95f5
+INTEGRATION_TILE_RUN ?= R13
+INTEGRATION_TILE_COMMIT ?= 20e95f5
 INTEGRATION_TOP_SIGNOFF ?= build/signoff/dre/report.json
 INTEGRATION_TILE_SIGNOFF ?= build/signoff/dre_tile/report.json
 

@@ -33,6 +33,10 @@ R11    ``dre_tile``  90667d7     GDS, views,          +22.4   0       +8.7 FF   
                                   SIGNOFF PASS                                                   61.8% utilization
 R12    ``dre``       e7d817c     GDS, full sign-off   +13.9   0       +2.3 FF   0         0      20,968 own cells, 1,862
                                   (not recorded)                                                 hold buffers, 1.40% drop
+R13    ``dre_tile``  20e95f5     release, SIGNOFF     +17.7   0       +8.4 FF   0         0      20,821 cells, 3,348 um2,
+                                  PASS                                                           61.8% utilization
+R13    ``dre``       20e95f5     release, SIGNOFF     +18.7   0       +3.1 FF   0         0      20,994 own cells, 1,896
+                                  PASS                                                           hold buffers, 1.64% drop
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -64,6 +68,8 @@ Records:
 - ``r12-top-grid-ports.rst``: the core grid taken to the rows beside the
   tiles, the scan ports on their edge with a buffer each, and the ECO's
   swap of the logic behind ``out_ready``.
+- ``r13-release.rst``: release 1.0, both levels built from a clean
+  checkout and judged with ``signoff run --record`` and ``--release``.
 
 RTL freeze
 ==========

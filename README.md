@@ -9,46 +9,61 @@ sixteen 256 x 128 SRAM banks, with the feeder, the output collector and a
 request/acknowledge register port at the top level (`dre`). It is built in
 ASAP7 for 941 ps (1.0625 GHz) at the SS corner.
 
-![Top level after routing (run R10)](runs/pictures/r10-top-route.png)
+![Top level after routing (run R13)](runs/pictures/r13-top-route.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst). Run
 records are in [runs/](runs/README.rst).
 
+## Release 1.0
+
+Release 1.0 is commit 20e95f5 (tag `release-1.0`). Both levels were built
+from a clean checkout with an empty `build/` and judged with `signoff run
+--record` and then `signoff run --release` in run R13
+([runs/r13-release.rst](runs/r13-release.rst)).
+
+- `dre_tile`: SIGNOFF PASS with the release bars (28 checks).
+- `dre`: SIGNOFF PASS with the release bars (30 checks).
+
+Nothing stands in `signoff/pending`. What is still open lies outside the
+sign-off's limits: the top tree's aims (top registers spread 67.2 ps at SS
+against an aim of 60 ps, and the SRAMs' lead on their registers from
+8.4 ps late to 91.2 ps early against 60 +/- 15 ps), the thin hold margins
+(top +3.1 ps at FF, clock slew 59.8 ps against 60 ps at TT), and the run
+itself: `make signoff` stopped in the top's ECO and final stages, which
+were fixed and run again in the same checkout, so it did not run end to
+end once (see the record).
+
 ## Targets and results
 
-The tile is signed off: its full `signoff run` ends in SIGNOFF PASS (R11).
-The top is routed to GDS at full size against that tile (R10), and its
-full sign-off in both modes at every corner ends in SIGNOFF OPEN. It is
-not signed off: the static drop is 5.02% on VDD and 2.83% on VSS against
-2.5%, at the clock buffers around the H-tree's leaves, and one scan port
-(`scan_out[6]`) has no port buffer. Each miss stands in `signoff/pending`
-with its figure. The RTL is frozen at commit 69d5690, with one change
+The figures come from R13 at commit 20e95f5, from `signoff run` unless the
+row says otherwise. The RTL is frozen at commit 69d5690, with one change
 since (the tiles' scan chains in `rtl/dre.sv`, commit 1f1ffdc).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +22.4 ps; top +7.5 ps (sign-off), on the collector's round-robin merge | R11 at 90667d7, R10 at 95f9e0e |
-| Hold at FF | met | tile +11.5 ps func, +8.7 ps shift; top +3.1 ps (sign-off, both modes) | R11, R10 |
-| Tile clock tree | 200 ps insertion, 30 ps skew | 193.6 ps mean, 27.3 ps spread at SS | R11 |
-| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | tile registers 1.8 ps before the top registers' mean at SS (1.1 ps at FF); top registers spread 80.8 ps at SS, over the aim of 60 ps; SRAMs 73.2 ps early on average (56.5 to 126.3 ps) | R10 |
-| Registers on port paths | within 5% of the period of the mean arrival | tile 13.9 ps; top passes sign-off's port skew check | R11, R10 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 5.02% VDD, 2.83% VSS, not met | R11, R10 |
-| DRC, LVS | no error class beyond a stock block's | tile 0 markers in 36 of 70 windows; top 0 markers in 221 of 1,104 windows; LVS traced pins pass at both levels | R11, R10 |
-| Outline | tile at most 5,850 um2, top at most 106,000 um2 | 5,784.6 um2; 104,934 um2 | R11, R10 |
-| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R09 |
-| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R09 |
-| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R11, R10 |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 90.0%; top 100% and 100% | R11, R10 |
-| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 61.8% final; 93.15 x 62.10 um | R01, R11 |
-| Power on the bench's workload | reported | tile 9.19 mW at TT; top 194.4 mW, 178.1 mW of it in tiles and SRAMs | R11, R10 |
-| SLVT share | at most 28% | tile 1.3%; whole design 1.2% | R11, R10 |
-| Placed cells | about 204,000 | 187,360 (8 x 20,817 tile cells and 20,824 top cells) | R10, R11 |
-| Register-file read slack | reported per corner | +337.4 ps SS, +503.8 ps TT, +602.4 ps FF; hold +33.5 ps FF | R11 |
-| Flat timing | confirms each level's own | passes in both modes: setup +5.2 ps at SS, hold +3.1 ps at FF | R10 |
-| Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R11, R10 |
-| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R10 |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +17.7 ps; top +18.7 ps | R13 |
+| Hold at FF | met | tile +11.2 ps func, +8.4 ps shift; top +3.1 ps in both modes | R13 |
+| Tile clock tree | 200 ps insertion, 30 ps skew | 193.4 ps mean, 26.6 ps skew at SS | R13 |
+| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | tile registers 3.7 ps before the top registers' mean at SS; top registers spread 67.2 ps at SS (aim 60, not met); SRAMs 40.9 ps early on average, from 8.4 ps late to 91.2 ps early (aim 60 +/- 15 ps, not met) | R13, own clock report |
+| Clock slew at TT | at most 60 ps | tile 23.0 ps; top 59.8 ps | R13 |
+| Registers on port paths | within 5% of the period of the mean arrival | tile 12.9 ps at SS; top passes sign-off's port skew check | R13 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 1.64% VDD, 1.41% VSS | R13 |
+| DRC, LVS | no error class beyond a stock block's | tile and top pass (36 of 70 and 221 of 1,104 windows drawn); LVS traced pins pass at both levels | R13 |
+| Outline | tile at most 5,850 um2, top at most 106,000 um2 | 5,784.6 um2; 104,934 um2 | R13 |
+| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R13 |
+| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R13 |
+| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R13 |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 90.0%; top 100% and 100% | R13 |
+| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 61.8% final; 93.15 x 62.10 um | R01, R13 |
+| Power on the bench's workload | reported | tile 9.18 mW at TT; top 194.5 mW, 178.1 mW of it in tiles and SRAMs (estimate, the SRAM's power is its Liberty's) | R13 |
+| SLVT share | at most 28% | tile 1.3%; whole design 1.2% | R13, own Vt report |
+| Placed cells | about 204,000 | 187,562 (8 x 20,821 tile cells and 20,994 top cells) | R13 |
+| Register-file read slack | reported per corner | +342.0 ps SS, +508.5 ps TT, +605.6 ps FF; hold +33.9 ps FF | R13, own report |
+| Flat timing | confirms each level's own | passes in both modes: setup +17.7 ps at SS, hold +3.1 ps at FF | R13, own report |
+| Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R13 |
+| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R13 |
 | Bank read | at most 5 cycles | 3 cycles on every read, checked by `tb/bank_reads.sh` (CI) | R09 |
 
 ## Tools
@@ -105,22 +120,26 @@ integration-doc` writes from the views and the sign-off results. The
 figures that rest on the SRAM's typical-only Liberty and abstract (its
 timing, its power of 3.5 mW, its empty layout cell) are estimates.
 
-The views come from these files under `build/`:
+The views of release 1.0 are these files under `build/`:
 
 | View | Tile | Top |
 |---|---|---|
-| Layout | `build/dre_tile/final.gds` | `build/dre/final.gds` (SRAMs as empty cells, the platform has no layout of them) |
-| Abstract | `build/dre_tile/views/dre_tile.lef` | |
-| Timing | `build/dre_tile/views/dre_tile_{ss,tt,ff}.lib`, one corner per session from `sdc/dre_tile_views.sdc` | |
-| Netlist | `build/dre_tile/final.v` | `build/dre/final.v` |
-| Parasitics | `build/dre_tile/final.spef` | `build/dre/final.spef` |
-| Constraints | `sdc/dre_tile_func.sdc`, `sdc/dre_tile_shift.sdc` | `sdc/dre_func.sdc`, `sdc/dre_shift.sdc` |
+| Layout | `build/dre_tile/handoff/dre_tile.gds` | `build/dre/views/dre.gds` (SRAMs as empty cells, the platform has no layout of them) |
+| Abstract | `build/dre_tile/views/dre_tile.lef` | `build/dre/views/dre.lef`, with pin layers, obstructions and supply pins |
+| Timing | `build/dre_tile/views/dre_tile_{ss,tt,ff}.lib`, one corner per session from `sdc/dre_tile_views.sdc` | `build/dre/views/dre_{ss,tt,ff}.lib`, one corner per session from `sdc/dre_views.sdc` |
+| Netlist | `build/dre_tile/views/dre_tile.v` | `build/dre/views/dre.v` |
+| Parasitics | `build/dre_tile/handoff/dre_tile_{ss,tt,ff}.spef` | `build/dre/views/dre_{ss,tt,ff}.spef` |
+| Constraints | `build/dre_tile/handoff/dre_tile_{func,shift}.sdc` | `build/dre/views/dre_{func,shift}.sdc` |
+| Databases | `build/dre_tile/final.odb` | `build/dre/final.odb` |
 
+The tile's pin order and the top floorplan are in
+[doc/integration.rst](doc/integration.rst).
 The kit has one set of extraction rules, so one SPEF serves every corner.
 
 ## Sign-off status
 
-What the sign-off does not pass yet stands in `signoff/pending`, one row
-for each miss, with its figure and, where known, its cause. The own checks
-that `signoff` does not make are listed above with their results, and their
-reports in `runs/reports/` name the database they read.
+A miss that the sign-off does not pass stands in `signoff/pending`, one
+row for each, with its figure and its cause. The file is empty at release
+1.0. The own checks that `signoff` does not make are listed above with
+their results, and their reports in `runs/reports/` name the database they
+read.
