@@ -137,6 +137,10 @@ include flow/reports/flat.mk
 include flow/views.mk
 
 # Both levels to GDS, the sign-off command at each and the own checks
-.PHONY: signoff
+.PHONY: signoff release
 signoff: tile-views top-final
 	THREADS=$(THREADS) bash flow/signoff.sh
+
+# make signoff, then signoff run --release at both levels
+release: tile-views top-final
+	RELEASE=1 THREADS=$(THREADS) bash flow/signoff.sh

@@ -1,10 +1,23 @@
 #!/bin/bash
 # Sign-off of both levels and the own checks
+#
+# The sign-off command runs at each level, the tile first, since the top's
+# levels check reads the tile's report. The own checks read the same final
+# databases and write only their own reports, so they run beside it.
+# SIGNOFF_RECORD=1 (the default) writes the figures to runs/signoff.csv.
+# RELEASE=1 adds a run with the release bars at each level, each in its own
+# folder, once the recorded runs have passed.
 
 set -u
 cd "$(dirname "$0")/.."
 jobs=${THREADS:-8}
-failed=()
+status=build/signoff/steps.txt
+flags=()
+if [[ ${SIGNOFF_RECORD:-1} == 1 ]]; then
+  flags+=(--record)
+fi
+mkdir -p build/signoff
+: > "$status"
 
 # run one step and keep going, so that every report is written
 step() {
@@ -14,15 +27,31 @@ step() {
   echo "signoff: $name ..."
   if "$@"; then
     echo "signoff: $name done ($((SECONDS - start)) s)"
+    echo "$name passed $((SECONDS - start))" >> "$status"
   else
     echo "signoff: $name FAILED ($((SECONDS - start)) s)"
-    failed+=("$name")
+    echo "$name FAILED $((SECONDS - start))" >> "$status"
   fi
 }
 
-# the sign-off command, tile first, since the top's levels check reads it
-step signoff_tile signoff run signoff/dre_tile.toml -j "$jobs" --out build/signoff/dre_tile
-step signoff_top signoff run signoff/dre.toml -j "$jobs" --out build/signoff/dre
+# one signoff run, which passes only with the verdict SIGNOFF PASS; its
+# output stands in build/signoff/LABEL.log beside the emptied folder OUT
+judge() {
+  local label=$1 out=$2
+  shift 2
+  set -o pipefail
+  signoff run "$@" --out "$out" 2>&1 | tee "build/signoff/$label.log" || return 1
+  tail -n 1 "build/signoff/$label.log" | grep -q '^SIGNOFF PASS'
+}
+
+signoff_runs() {
+  step signoff_tile judge dre_tile build/signoff/dre_tile signoff/dre_tile.toml -j "$jobs" "${flags[@]}"
+  step signoff_top judge dre build/signoff/dre signoff/dre.toml -j "$jobs" "${flags[@]}"
+}
+
+# the sign-off command in the background, its output in a log of its own
+signoff_runs > build/signoff/signoff_runs.log 2>&1 &
+runs=$!
 
 # own checks on the final databases and netlists
 step scan_tile tests/scan_shift.sh dre_tile build/dre_tile/final.odb
@@ -34,8 +63,26 @@ step reports_flat make reports-flat
 step views make views integration-doc
 step check_views tests/check_views.sh
 
-if ((${#failed[@]})); then
-  echo "signoff: failed: ${failed[*]}"
+wait "$runs"
+echo "signoff: output of the sign-off runs (build/signoff/signoff_runs.log), verdicts:"
+grep -E '^signoff: |^SIGNOFF ' build/signoff/signoff_runs.log
+
+# the release bars, once both recorded runs have passed; the top's levels
+# check reads the tile's report in build/signoff/dre_tile
+if [[ ${RELEASE:-0} == 1 ]]; then
+  if grep -q FAILED "$status"; then
+    echo "signoff: release runs not started, a step failed"
+    echo "release FAILED 0" >> "$status"
+  else
+    mkdir -p build/signoff/release
+    step release_tile judge release_dre_tile build/signoff/release/dre_tile signoff/dre_tile.toml -j "$jobs" --release
+    step release_top judge release_dre build/signoff/release/dre signoff/dre.toml -j "$jobs" --release
+  fi
+fi
+
+failed=$(awk '$2 == "FAILED" {print $1}' "$status" | tr '\n' ' ')
+if [[ -n $failed ]]; then
+  echo "signoff: failed: $failed"
   exit 1
 fi
 echo "signoff: every step passed"
