@@ -3,7 +3,8 @@
 #
 # The sign-off command runs at each level, the tile first, since the top's
 # levels check reads the tile's report. The own checks read the same final
-# databases and write only their own reports, so they run beside it.
+# databases and write only their own reports, so they run beside it; the
+# integration notes, which read the sign-off reports, are written after it.
 # SIGNOFF_RECORD=1 (the default) writes the figures to runs/signoff.csv.
 # RELEASE=1 adds a run with the release bars at each level, each in its own
 # folder, once the recorded runs have passed.
@@ -60,12 +61,15 @@ step reset_x env NETLIST="build/dre/final.v build/dre_tile/final.v" tests/reset_
 step reports_layout make reports-layout
 step reports_timing make reports-timing
 step reports_flat make reports-flat
-step views make views integration-doc
+step views make views
 step check_views tests/check_views.sh
 
 wait "$runs"
 echo "signoff: output of the sign-off runs (build/signoff/signoff_runs.log), verdicts:"
 grep -E '^signoff: |^SIGNOFF ' build/signoff/signoff_runs.log
+
+# the integration notes read the sign-off reports, so they come after them
+step integration_doc make integration-doc
 
 # the release bars, once both recorded runs have passed; the top's levels
 # check reads the tile's report in build/signoff/dre_tile

@@ -78,10 +78,14 @@ views: $(VIEWS_TOP_OUT)/dre.lef $(VIEWS_TOP_OUT)/dre.gds $(VIEWS_TILE_OUT)/dre_t
 
 # Tables of the integration notes, from the views, the reports and the
 # sign-off results of the runs named here
-INTEGRATION_TOP_RUN ?= R13
-INTEGRATION_TOP_COMMIT ?= 20e95f5
-INTEGRATION_TILE_RUN ?= R13
-INTEGRATION_TILE_COMMIT ?= 20e95f5
+# the run and the commit that the notes name; by default the commit checked
+# out, which built the databases when make signoff ran in a clean checkout
+INTEGRATION_RUN ?= R14
+INTEGRATION_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
+INTEGRATION_TOP_RUN ?= $(INTEGRATION_RUN)
+INTEGRATION_TOP_COMMIT ?= $(INTEGRATION_COMMIT)
+INTEGRATION_TILE_RUN ?= $(INTEGRATION_RUN)
+INTEGRATION_TILE_COMMIT ?= $(INTEGRATION_COMMIT)
 INTEGRATION_TOP_SIGNOFF ?= build/signoff/dre/report.json
 INTEGRATION_TILE_SIGNOFF ?= build/signoff/dre_tile/report.json
 

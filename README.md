@@ -91,10 +91,22 @@ run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also
     make signoff
 
 builds both levels to GDS and runs `flow/signoff.sh`: the full `signoff
-run` at `dre_tile` and then at `dre`, the scan shift simulation through
-every chain of both final netlists, the four-state reset simulation on the
-final netlists, and the own reports (`reports-layout`, `reports-timing`,
-`reports-flat`) into `runs/reports/`. The own reports' test scripts,
+run --record` at `dre_tile` and then at `dre` (the top's levels check reads
+the tile's report), and beside it the scan shift simulation through every
+chain of both final netlists, the four-state reset simulation on the final
+netlists, the own reports (`reports-layout`, `reports-timing`,
+`reports-flat`) into `runs/reports/`, and the views with their check;
+`doc/integration.rst` is written last, from the sign-off reports, and names
+the commit checked out (`INTEGRATION_RUN` names the run). A
+sign-off step passes only on SIGNOFF PASS; the script lists every step
+that failed and exits with 1 if any did. `SIGNOFF_RECORD=0` leaves
+`runs/signoff.csv` as it is.
+
+    make release
+
+does all of `make signoff` and then, if every step passed, `signoff run
+--release` at `dre_tile` and at `dre`, each in its own folder under
+`build/signoff/release/`. The own reports' test scripts,
 `tests/check_reports.sh`, `tests/check_timing_reports.sh` and
 `tests/check_flat_timing.sh`, run each report on the final databases and on
 damaged inputs, where it must fail. They need the final databases, so CI
