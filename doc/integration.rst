@@ -11,13 +11,13 @@ you need before placing it. The ports, formats and protocols are defined in
 the Hureaulite-DRE interface and the design in the Hureaulite-DRE
 specification.
 
-Every figure names the run that produced it, the release run R13 at
+Every figure names the run that produced it, the release run R14 at
 both levels. The tables between the markers ``.. generated`` and ``.. end of
 generated`` are written by ``flow/integration_tables.py`` from the views,
 the reports and the sign-off results of those runs, and ``make
-integration-doc`` writes them again after a new run, whose name and commit
-are set in ``flow/views.mk``. Both levels are signed off in release 1.0
-(commit 20e95f5).
+integration-doc`` writes them again after a new run, whose name is set in
+``flow/views.mk`` and whose commit is the one checked out. Both levels are
+signed off in release 1.0 (commit 6d0b206).
 
 Views
 =====
@@ -83,9 +83,9 @@ design within the last column.
 ======  ==========  =========  ===========================  =============================  ========================  ===
 Corner  Setup (ps)  Hold (ps)  Latest clock to output (ps)  Earliest clock to output (ps)  Without OCV, within (ps)  Run
 ======  ==========  =========  ===========================  =============================  ========================  ===
-SS      30.4        28.4       33.6                         54.4                           1.8                       R13
-TT      22.7        21.3       24.8                         39.5                           1.3                       R13
-FF      18.4        17.3       19.8                         31.0                           1.1                       R13
+SS      30.2        29.2       33.0                         57.1                           1.1                       R14
+TT      22.5        21.7       24.3                         40.4                           0.8                       R14
+FF      18.3        17.6       19.5                         31.7                           0.7                       R14
 ======  ==========  =========  ===========================  =============================  ========================  ===
 
 .. end of generated views
@@ -158,7 +158,7 @@ and the south tile. The western SRAM of a pair is mirrored (MY) so that
 both pin sides face the channel between them. The feeder sits at the west
 end of the spine beside the input pins, the collector at the east end
 beside the output pins, and the register port in the north-west corner.
-Positions are from the R13 database.
+Positions are from the R14 database.
 
 .. generated macros
 
@@ -333,17 +333,17 @@ tile and 2.5% at the top. Each level's drop is measured with ideal supplies
 at its own pins, the tile's at its M6 straps and the top's at the bump
 points above, so the two add. The worst point is in the level's own
 coordinates. The top's drop rests on the SRAMs' estimated 3.5 mW each, and
-R13 is judged against the shares of 0.5% and 2.5%.
+R14 is judged against the shares of 0.5% and 2.5%.
 
 .. generated drop
 
 =============  ====  ===========  =====  =============  =====  =======  ===
 Level          Rail  Static drop  mV     Worst at (um)  Share  Verdict  Run
 =============  ====  ===========  =====  =============  =====  =======  ===
-tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R13
-tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R13
-top, estimate  VDD   1.64%        11.50  146.6, 116.4   2.5%   met      R13
-top, estimate  VSS   1.41%        9.88   356.6, 144.7   2.5%   met      R13
+tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R14
+tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R14
+top, estimate  VDD   1.61%        11.30  279.3, 197.2   2.5%   met      R14
+top, estimate  VSS   1.45%        10.20  356.7, 130.1   2.5%   met      R14
 =============  ====  ===========  =====  =============  =====  =======  ===
 
 .. end of generated drop
@@ -358,8 +358,8 @@ estimate, so it is an estimate too.
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 Level          Corner  Total (mW)  Clock (mW)  Leakage (mW)  Tiles and SRAMs (mW)  Workload (us)  Run
 =============  ======  ==========  ==========  ============  ====================  =============  ===
-tile           TT      9.2         2.99        0.05          none                  15.9           R13
-top, estimate  TT      194.5       9.07        2.10          178.1                 15.9           R13
+tile           TT      9.2         2.99        0.05          none                  15.9           R14
+top, estimate  TT      194.4       9.04        2.10          178.1                 15.9           R14
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 
 .. end of generated power
@@ -380,13 +380,13 @@ only the register port's 40 registers.
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 Level  Clock        Corner  Registers  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)  Run
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
-tile   ``clk``      SS      4390       180.1          193.4      206.7        26.6       R13
-tile   ``clk``      TT      4390       131.3          140.1      148.6        17.2       R13
-tile   ``clk``      FF      4390       104.8          111.0      117.8        13.0       R13
-top    ``clk``      SS      6527       408.6          447.2      475.8        67.2       R13
-top    ``clk``      FF      6527       251.3          275.7      298.4        47.2       R13
-top    ``cfg_clk``  SS      40         49.9           50.4       50.8         0.8        R13
-top    ``cfg_clk``  FF      40         29.4           29.8       30.3         0.9        R13
+tile   ``clk``      SS      4390       180.3          193.6      207.6        27.3       R14
+tile   ``clk``      TT      4390       131.4          140.3      149.0        17.7       R14
+tile   ``clk``      FF      4390       104.7          111.1      118.2        13.5       R14
+top    ``clk``      SS      6527       421.9          447.6      481.1        59.2       R14
+top    ``clk``      FF      6527       262.5          275.9      300.5        38.0       R14
+top    ``cfg_clk``  SS      40         49.4           50.0       50.6         1.3        R14
+top    ``cfg_clk``  FF      40         28.7           29.3       29.9         1.1        R14
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 
 .. end of generated clocks
@@ -394,8 +394,8 @@ top    ``cfg_clk``  FF      40         29.4           29.8       30.3         0.
 The arrivals are from the clock port with the sign-off's driving cell,
 ``BUFx4_ASAP7_75t_R``, in front of it. At the top the table counts the
 top's own registers. The tiles' registers, at their clock pin plus the
-tile's insertion, lie 3.7 ps before the top's mean at SS and 2.6 ps at FF
-(R13, flow report). The
+tile's insertion, lie 2.4 ps before the top's mean at SS and 1.6 ps at FF
+(R14, flow report). The
 sign-off limits a register clock pin's slew to 60 ps at TT.
 
 .. generated clock slews
@@ -403,8 +403,8 @@ sign-off limits a register clock pin's slew to 60 ps at TT.
 =====  ====================================  ==========  =========  ===
 Level  Worst register clock slew at TT (ps)  Limit (ps)  Pins over  Run
 =====  ====================================  ==========  =========  ===
-tile   23.013                                60          0 of 4390  R13
-top    59.757                                60          0 of 6567  R13
+tile   22.14                                 60          0 of 4390  R14
+top    36.976                                60          0 of 6567  R14
 =====  ====================================  ==========  =========  ===
 
 .. end of generated clock slews
@@ -420,12 +420,12 @@ insertion to balance your neighbouring registers against.
 ===========  ======  ====================  ==========================  =================================  ===
 Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers' mean from the pin (ps)  Run
 ===========  ======  ====================  ==========================  =================================  ===
-``clk``      SS      2.59                  19.6                        437.0                              R13
-``clk``      TT      2.77                  12.9                        330.9                              R13
-``clk``      FF      3.05                  9.7                         271.1                              R13
-``cfg_clk``  SS      3.09                  21.1                        38.9                               R13
-``cfg_clk``  TT      3.27                  14.1                        29.7                               R13
-``cfg_clk``  FF      3.54                  10.5                        24.7                               R13
+``clk``      SS      2.59                  19.6                        437.4                              R14
+``clk``      TT      2.77                  12.9                        331.1                              R14
+``clk``      FF      3.05                  9.7                         271.2                              R14
+``cfg_clk``  SS      3.13                  21.3                        38.4                               R14
+``cfg_clk``  TT      3.31                  14.2                        29.3                               R14
+``cfg_clk``  FF      3.59                  10.6                        24.2                               R14
 ===========  ======  ====================  ==========================  =================================  ===
 
 .. end of generated clock pins
@@ -433,7 +433,7 @@ Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers
 The block's constraints carry 28 ps of setup and 8 ps of hold uncertainty
 on both clocks, in both modes. The jitter of your clock at the pin and any
 skew between your tree and the block's insertion must be taken within
-these. At R13 the block has 18.7 ps of setup margin left at SS beyond them.
+these. At R14 the block has 13.9 ps of setup margin left at SS beyond them.
 
 Port budgets
 ============
@@ -581,6 +581,6 @@ The top has 17 chains:
 A tile chain holds 1,096 to 1,098 flops, and each top chain also takes
 about a sixteenth of the top's 6,527 ``clk`` registers, 407 or 408, so
 chains 0 to 15 hold 2,601 to 2,604 flops. All 17 chains shift on the final
-netlist (R13). No chain mixes the two clocks, and none ends on a
+netlist (R14). No chain mixes the two clocks, and none ends on a
 synchronizer's first stage. In functional operation you must hold
 ``scan_en`` at 0.

@@ -37,6 +37,12 @@ R13    ``dre_tile``  20e95f5     release, SIGNOFF     +17.7   0       +8.4 FF   
                                   PASS                                                           61.8% utilization
 R13    ``dre``       20e95f5     release, SIGNOFF     +18.7   0       +3.1 FF   0         0      20,994 own cells, 1,896
                                   PASS                                                           hold buffers, 1.64% drop
+R14    ``dre_tile``  6d0b206     release 1.0, make    +22.4   0       +8.7 FF   0         0      20,817 cells, 3,348 um2,
+                                  release, SIGNOFF                                               61.8% utilization
+                                  PASS
+R14    ``dre``       6d0b206     release 1.0, make    +13.9   0       +2.3 FF   0         0      20,968 own cells, 1,862
+                                  release, SIGNOFF                                               hold buffers, 1.61% drop
+                                  PASS
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -68,8 +74,11 @@ Records:
 - ``r12-top-grid-ports.rst``: the core grid taken to the rows beside the
   tiles, the scan ports on their edge with a buffer each, and the ECO's
   swap of the logic behind ``out_ready``.
-- ``r13-release.rst``: release 1.0, both levels built from a clean
-  checkout and judged with ``signoff run --record`` and ``--release``.
+- ``r13-release.rst``: the first release candidate, both levels built from
+  a clean checkout and judged with ``signoff run --record`` and
+  ``--release``, with the top's last stages rerun by hand.
+- ``r14-release.rst``: release 1.0, ``make release`` from a clean checkout
+  in one run, to both levels' release verdicts.
 
 RTL freeze
 ==========

@@ -1,9 +1,11 @@
-=======================
-R13: release 1.0
-=======================
+==================================
+R13: release 1.0, first candidate
+==================================
 
 R13 builds both levels from a clean checkout with an empty ``build/`` and
-judges them with ``signoff run --release``. Release 1.0 is commit 20e95f5.
+judges them with ``signoff run --release``. Release 1.0 was first declared
+at its commit 20e95f5; R14 built it again with one uninterrupted ``make
+release``, and R14's record supersedes this one.
 
 How the run went
 ================

@@ -9,7 +9,7 @@ sixteen 256 x 128 SRAM banks, with the feeder, the output collector and a
 request/acknowledge register port at the top level (`dre`). It is built in
 ASAP7 for 941 ps (1.0625 GHz) at the SS corner.
 
-![Top level after routing (run R13)](runs/pictures/r13-top-route.png)
+![Top level after routing (run R14)](runs/pictures/r14-top-route.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -18,52 +18,59 @@ records are in [runs/](runs/README.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit 20e95f5 (tag `release-1.0`). Both levels were built
-from a clean checkout with an empty `build/` and judged with `signoff run
---record` and then `signoff run --release` in run R13
-([runs/r13-release.rst](runs/r13-release.rst)).
+Release 1.0 is commit 6d0b206 (tag `release-1.0`). Run R14
+([runs/r14-release.rst](runs/r14-release.rst)) cloned that commit into a
+folder of its own with an empty `build/` and ran `make release` once, end
+to end: both levels to GDS, `signoff run --record` at each level with the
+own checks beside it, and `signoff run --release` at each level, in
+4 h 34 min.
 
-- `dre_tile`: SIGNOFF PASS with the release bars (28 checks).
-- `dre`: SIGNOFF PASS with the release bars (30 checks).
+- `dre_tile`: SIGNOFF PASS (27 checks); with the release bars SIGNOFF PASS (28 checks).
+- `dre`: SIGNOFF PASS (29 checks); with the release bars SIGNOFF PASS (30 checks).
 
 Nothing stands in `signoff/pending`. What is still open lies outside the
-sign-off's limits: the top tree's aims (top registers spread 67.2 ps at SS
-against an aim of 60 ps, and the SRAMs' lead on their registers from
-8.4 ps late to 91.2 ps early against 60 +/- 15 ps), the thin hold margins
-(top +3.1 ps at FF, clock slew 59.8 ps against 60 ps at TT), and the run
-itself: `make signoff` stopped in the top's ECO and final stages, which
-were fixed and run again in the same checkout, so it did not run end to
-end once (see the record).
+sign-off's limits: the SRAMs' lead on their registers, 53.9 ps to 123.4 ps
+at SS against the plan's 60 +/- 15 ps (13 of 16 inside; `u_sram_13` is
+the earliest), thin hold margins at the top (+2.3 ps at FF in sign-off
+and in flat timing), and a tile flow that does not always repeat itself at
+the same thread count: the clock tree stage's mirroring step flipped 8,585
+cells in R13 and 8,586 in R11 and R14, and the layouts differ from there
+on (cause not found). Release 1.0 was first declared at commit 20e95f5 (run R13),
+whose `make signoff` stopped in the top's last stages and was finished by
+hand; R14 is the run that the release rests on, and 6d0b206 differs from
+20e95f5 only in records, notes, `flow/signoff.sh`, `flow/views.mk` and
+the Makefile's `release` target, with the same RTL, constraints and flow
+stages.
 
 ## Targets and results
 
-The figures come from R13 at commit 20e95f5, from `signoff run` unless the
+The figures come from R14 at commit 6d0b206, from `signoff run` unless the
 row says otherwise. The RTL is frozen at commit 69d5690, with one change
 since (the tiles' scan chains in `rtl/dre.sv`, commit 1f1ffdc).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +17.7 ps; top +18.7 ps | R13 |
-| Hold at FF | met | tile +11.2 ps func, +8.4 ps shift; top +3.1 ps in both modes | R13 |
-| Tile clock tree | 200 ps insertion, 30 ps skew | 193.4 ps mean, 26.6 ps skew at SS | R13 |
-| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | tile registers 3.7 ps before the top registers' mean at SS; top registers spread 67.2 ps at SS (aim 60, not met); SRAMs 40.9 ps early on average, from 8.4 ps late to 91.2 ps early (aim 60 +/- 15 ps, not met) | R13, own clock report |
-| Clock slew at TT | at most 60 ps | tile 23.0 ps; top 59.8 ps | R13 |
-| Registers on port paths | within 5% of the period of the mean arrival | tile 12.9 ps at SS; top passes sign-off's port skew check | R13 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 1.64% VDD, 1.41% VSS | R13 |
-| DRC, LVS | no error class beyond a stock block's | tile and top pass (36 of 70 and 221 of 1,104 windows drawn); LVS traced pins pass at both levels | R13 |
-| Outline | tile at most 5,850 um2, top at most 106,000 um2 | 5,784.6 um2; 104,934 um2 | R13 |
-| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R13 |
-| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R13 |
-| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R13 |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 90.0%; top 100% and 100% | R13 |
-| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 61.8% final; 93.15 x 62.10 um | R01, R13 |
-| Power on the bench's workload | reported | tile 9.18 mW at TT; top 194.5 mW, 178.1 mW of it in tiles and SRAMs (estimate, the SRAM's power is its Liberty's) | R13 |
-| SLVT share | at most 28% | tile 1.3%; whole design 1.2% | R13, own Vt report |
-| Placed cells | about 204,000 | 187,562 (8 x 20,821 tile cells and 20,994 top cells) | R13 |
-| Register-file read slack | reported per corner | +342.0 ps SS, +508.5 ps TT, +605.6 ps FF; hold +33.9 ps FF | R13, own report |
-| Flat timing | confirms each level's own | passes in both modes: setup +17.7 ps at SS, hold +3.1 ps at FF | R13, own report |
-| Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R13 |
-| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R13 |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +22.4 ps; top +13.9 ps | R14 |
+| Hold at FF | met | tile +11.5 ps func, +8.7 ps shift; top +2.3 ps in both modes | R14 |
+| Tile clock tree | 200 ps insertion, 30 ps skew | 193.6 ps mean, 27.3 ps skew at SS | R14 |
+| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | tile registers 2.4 ps before the top registers' mean at SS; top registers spread 59.2 ps at SS (aim 60); SRAMs 71.6 ps early on average, from 53.9 to 123.4 ps (aim 60 +/- 15 ps, 3 of 16 outside, not met) | R14, own clock report |
+| Clock slew at TT | at most 60 ps | tile 22.1 ps; top 37.0 ps | R14 |
+| Registers on port paths | within 5% of the period of the mean arrival | tile 13.9 ps at SS; top passes sign-off's port skew check | R14 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 1.61% VDD, 1.45% VSS | R14 |
+| DRC, LVS | no error class beyond a stock block's | tile and top pass (36 of 70 and 221 of 1,104 windows drawn); LVS traced pins pass at both levels | R14 |
+| Outline | tile at most 5,850 um2, top at most 106,000 um2 | 5,784.6 um2; 104,934 um2 | R14 |
+| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R14 |
+| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R14 |
+| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R14 |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 90.0%; top 100% and 100% | R14 |
+| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 61.8% final; 93.15 x 62.10 um | R01, R14 |
+| Power on the bench's workload | reported | tile 9.19 mW at TT; top 194.4 mW, 178.1 mW of it in tiles and SRAMs (estimate, the SRAM's power is its Liberty's) | R14 |
+| SLVT share | at most 28% | tile 1.3%; whole design 1.2% | R14, own Vt report |
+| Placed cells | about 204,000 | 187,504 (8 x 20,817 tile cells and 20,968 top cells) | R14 |
+| Register-file read slack | reported per corner | +337.4 ps SS, +503.8 ps TT, +602.4 ps FF; hold +33.5 ps FF | R14, own report |
+| Flat timing | confirms each level's own | passes in both modes: setup +11.9 ps at SS, hold +2.3 ps at FF | R14, own report |
+| Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R14 |
+| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R14 |
 | Bank read | at most 5 cycles | 3 cycles on every read, checked by `tb/bank_reads.sh` (CI) | R09 |
 
 ## Tools
