@@ -54,11 +54,11 @@ $(TILE_STAMPS)/global: $(TILE_BUILD)/4_pdn.odb FORCE
 $(TILE_STAMPS)/place: $(TILE_BUILD)/5_global.odb FORCE
 	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/place.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_FLOW)/picture.py $(TILE_SDC) $<
 $(TILE_STAMPS)/cts: $(TILE_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
+	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl flow/steps.tcl $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
 $(TILE_STAMPS)/route: $(TILE_BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl flow/steps.tcl $(TILE_FLOW)/route.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
 $(TILE_STAMPS)/final: $(TILE_BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl flow/steps.tcl $(TILE_FLOW)/finish.tcl $(TILE_FLOW)/layout_picture.py $(TILE_SDC) $<
+	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl flow/steps.tcl flow/gds_rewrite.py $(TILE_FLOW)/finish.tcl $(TILE_FLOW)/layout_picture.py $(TILE_SDC) $<
 $(TILE_STAMPS)/views: $(TILE_VIEWS_DB) FORCE
 	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/views.tcl sdc/dre_tile_views.sdc $< \
 	  $(wildcard $(basename $(TILE_VIEWS_DB)).spef)

@@ -37,14 +37,14 @@ $(TOP_STAMPS)/pdn: $(TOP_BUILD)/floorplan.odb FORCE
 $(TOP_STAMPS)/place: $(TOP_BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_SDC) $<
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) \
+	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) \
 	  $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $<
 $(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $<
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $< $(TOP_BUILD)/route.spef
 $(TOP_STAMPS)/final: $(TOP_BUILD)/eco.odb FORCE
-	@STAMP_VARS="tile_gds $(wildcard $(TOP_TILE_GDS))" $(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/hold_swap.tcl $(TOP_FLOW)/finish.tcl \
+	@STAMP_VARS="tile_gds $(wildcard $(TOP_TILE_GDS))" $(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl flow/gds_rewrite.py $(TOP_FLOW)/hold_swap.tcl $(TOP_FLOW)/finish.tcl \
 	  $(TOP_SDC) $(wildcard $(TOP_TILE_GDS)) $<
 
 # stages

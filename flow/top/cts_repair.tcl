@@ -38,9 +38,8 @@ foreach inst [$block getInsts] {
 report_corners "cts: after hold repair"
 puts "cts: hold repair took [expr {[clock seconds] - $start}] s, $hold_buffers hold buffers"
 
-# legalize
+# legalize; the routing stage mirrors the cells first (mirror_on_one_thread)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 set results [report_corners "cts: legalized"]

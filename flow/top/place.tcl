@@ -72,9 +72,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
-# legalize
+# legalize; the clock tree stage mirrors the cells first (mirror_on_one_thread)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
