@@ -51,7 +51,7 @@ proc register_taps {block micron} {
       set out_net [$output getNet]
       if {$out_net eq "NULL" || [regexp {^clk_sram_} [$out_net getName]]} continue
       lappend pending $out_net
-      if {[regexp {^clk_(h|tile|gate|delay_tile|delay_gate)_} [$out_net getName]]} continue
+      if {[regexp {^clk_(h|tile|gate|delay_tile|delay_gate|delay_sram)_} [$out_net getName]]} continue
       set arrival [clock_arrival [get_pins [$inst getName]/Y] ss]
       if {$arrival eq ""} continue
       lassign [$output getAvgXY] found x y
@@ -90,18 +90,6 @@ proc nearest_tap {taps x y wanted radius} {
 proc pin_location {iterm micron} {
   lassign [$iterm getAvgXY] found x y
   return [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-}
-
-# Drive a macro clock pin from a tap through a new BUFx8 at the location.
-proc hang_buffer {block micron iterm tap buffer_name net_name location} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $buffer_name]
-  $buffer setLocation [expr {round([lindex $location 0] * $micron)}] [expr {round([lindex $location 1] * $micron)}]
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block $net_name]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $tap]
-  [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
 }
 
 # Move each hung pin (or its buffer) to another tap where the pin lands
@@ -363,6 +351,73 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -re
   -root_buf BUFx12f_ASAP7_75t_L
 puts "cts: [llength $tree_nets] trees built in [expr {[clock seconds] - $start}] s"
 
+# Move each leaf buffer of those trees whose farthest register lies over
+# 20 um away to the centre of its registers' box. The builder puts the
+# leaves of a small tree, such as one below a collector clock gate, on the
+# branch points of its H pattern, which can lie at one end of the
+# registers: one such leaf drove registers up to 30 um to one side and gave
+# 59.8 ps of clock slew at TT against the limit of 60. From the centre of
+# the box the farthest register is about half as far. The delay chains
+# below are corrected after the move.
+proc centre_leaves {block micron limit} {
+  set moved 0
+  set worst_before 0.0
+  set worst_after 0.0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+
+      # the builder's dummy loads, whose outputs drive nothing, go along
+      set sink_output [$sink findITerm Y]
+      if {$sink_output ne "NULL" && [$sink_output getNet] eq "NULL"} {
+        lappend dummies $sink
+        continue
+      }
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] \
+          || [[$iterm getMTerm] getName] ne "CLK"} {
+        set leaf 0
+        break
+      }
+      lassign [pin_location $iterm $micron] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || [llength $xs] < 2} continue
+    lassign [pin_location $output $micron] driver_x driver_y
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+    set before [expr {max(abs([lindex $xs 0] - $driver_x), abs([lindex $xs end] - $driver_x)) \
+                    + max(abs([lindex $ys 0] - $driver_y), abs([lindex $ys end] - $driver_y))}]
+    set after [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 2.0}]
+    if {$before <= $limit || $before - $after < 5.0} continue
+    foreach cell [concat [list $inst] $dummies] {
+      set box [$cell getBBox]
+      $cell setLocation [expr {round($centre_x * $micron - [$box getDX] / 2.0)}] [expr {round($centre_y * $micron - [$box getDY] / 2.0)}]
+    }
+    puts [format "cts: leaf %s moved to (%.1f, %.1f), farthest register %.1f um away before, %.1f um after" \
+      [$inst getName] $centre_x $centre_y $before $after]
+    set worst_before [expr {max($worst_before, $before)}]
+    set worst_after [expr {max($worst_after, $after)}]
+    incr moved
+  }
+  puts [format "cts: %d leaf buffers moved to the centre of their registers, farthest register %.1f um away before, %.1f um after" \
+    $moved $worst_before $worst_after]
+  return $moved
+}
+centre_leaves $block $micron 20.0
+
 # legalize the tree buffers
 detailed_placement
 estimate_parasitics -placement
@@ -532,11 +587,107 @@ proc refine_gates {} {
 }
 refine_gates
 
-# The gate chains load the leaves, which moves the regions and the tiles
-# behind them, so both are matched once more.
+# Hang each SRAM on a delay chain of its own from the leaf of its half and
+# column, as the clock gates are, with the chain's last buffer beside its
+# clock pin. The pin must see the clock 60 ps ahead of the registers that
+# drive its inputs through the bank's logic, which gives every SRAM input
+# its 50 ps of hold from the register-to-SRAM cycle in place of hold
+# buffers. Taps on the register tree near the pins missed that aim by up to
+# 58 ps (an early tap was the only one within reach of u_sram_13), and a
+# target from the registers found through buffers alone fell back on the
+# mean of all registers, up to 22 ps off the registers in front. The
+# chains are corrected from the measured arrivals, a stage at a time.
+set sram_lead 60.0
+proc sram_target {name sram_lead} {
+  sta::worst_slack_cmd max
+  set inputs [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    set pin
+  }]
+  set times {}
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    if {![regexp {/CLK$} [get_full_name $pin]]} continue
+    set time [clock_arrival $pin ss]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} {
+    error "cts: no clocked register drives the inputs of $name"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_lead}]
+}
+
+set sram_chains {}
+sta::worst_slack_cmd max
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set index sram_[regsub {^u_sram_(\d+)\..*} $name {\1}]
+  set target [sram_target $name $sram_lead]
+
+  # the chain ends 2 um off the macro edge that holds the pin
+  lassign [pin_location $iterm $micron] x y
+  set box [$inst getBBox]
+  set edges [list [expr {$x - [$box xMin] / $micron}] -2 0 [expr {[$box xMax] / $micron - $x}] 2 0 \
+                  [expr {$y - [$box yMin] / $micron}] 0 -2 [expr {[$box yMax] / $micron - $y}] 0 2]
+  set nearest [lrange [lsort -real -index 0 -stride 3 $edges] 0 2]
+  set end_x [expr {$x + [lindex $nearest 1]}]
+  set end_y [expr {$y + [lindex $nearest 2]}]
+  set half [expr {$y > $centre_y ? "n" : "s"}]
+  set best 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $best])} {
+      set best $column
+    }
+  }
+  set leaf [dict get $leaves $half$best]
+  set leaf_time [clock_arrival [get_pins clk_h_$half$best/Y] ss]
+  set count [expr {max(1, round(($target - $leaf_time) / $gate_stage))}]
+  set net [odb::dbNet_create $block clk_$index]
+  $net setSigType CLOCK
+  $iterm connect $net
+  build_delay_chain $block $micron $delay_master $index $leaf $count $end_x $end_y $net
+  dict set sram_chains $name [list $index $leaf $count $end_x $end_y $net]
+}
+detailed_placement
+estimate_parasitics -placement
+proc refine_srams {} {
+  global block micron delay_master sram_chains gate_stage sram_lead
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    sta::worst_slack_cmd max
+    set rebuilt 0
+    set errors {}
+    dict for {name chain} $sram_chains {
+      lassign $chain index leaf count x y net
+      set target [sram_target $name $sram_lead]
+      set arrival [clock_arrival [get_pins $name/clk] ss]
+      if {$arrival eq ""} {
+        error "cts: no clk arrival at $name/clk"
+      }
+      set error [expr {$arrival - $target}]
+      lappend errors $error
+      set new_count [expr {max(1, $count - round($error / $gate_stage))}]
+      if {$new_count == $count} continue
+      destroy_delay_chain $block $index $count
+      build_delay_chain $block $micron $delay_master $index $leaf $new_count $x $y $net
+      dict set sram_chains $name [list $index $leaf $new_count $x $y $net]
+      incr rebuilt
+    }
+    set errors [lsort -real $errors]
+    puts [format "cts: pass %d SRAM clock pins off their targets by %.1f to %.1f ps, %d chains rebuilt" \
+      $pass [lindex $errors 0] [lindex $errors end] $rebuilt]
+    if {!$rebuilt} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+refine_srams
+
+# The gate and SRAM chains load the leaves, which moves the regions and
+# the tiles behind them, so all are matched once more.
 refine_regions
 refine_gates
-set hangers {}
+refine_srams
 
 set register_mean [mean_clock_arrival clk ss]
 puts [format "cts: top registers at %.1f ps mean (SS), tile insertion %.1f ps" $register_mean $tile_delay]
@@ -547,58 +698,13 @@ foreach iterm $macro_clock_pins {
     lappend tile_hangers [$inst getName]/clk [$inst getName]/clk [expr {$register_mean - $tile_delay}]
   }
 }
-set taps [register_taps $block $micron]
-set buffer_delay 25.0
-set sram_hangers {}
-
-# Hang each SRAM through a buffer beside its clock pin on a tap close by.
-# Its pin must see the clock 60 ps ahead of the registers that drive its
-# inputs, which gives every SRAM input its 50 ps of hold from the
-# register-to-SRAM cycle in place of hold buffers. The short branch keeps
-# that lead at the fast corner too.
-set sram_lead 60.0
 sta::worst_slack_cmd max
-foreach iterm $macro_clock_pins {
-  set inst [$iterm getInst]
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-  set index sram_[regsub {^u_sram_(\d+)\..*} $name {\1}]
-
-  # average the clock of the registers in front of the inputs
-  set times {}
-  foreach input [$inst getITerms] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getMTerm] getName] eq "clk"} continue
-    set driver [[$input getNet] getFirstOutput]
-    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} continue
-    set time [clock_arrival [get_pins [[$driver getInst] getName]/CLK] ss]
-    if {$time ne ""} { lappend times $time }
-  }
-  set front [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : $register_mean}]
-  set target [expr {$front - $sram_lead}]
-
-  # place the buffer 2 um off the macro edge that holds the pin
-  lassign [pin_location $iterm $micron] x y
-  set box [$inst getBBox]
-  set edges [list [expr {$x - [$box xMin] / $micron}] -2 0 [expr {[$box xMax] / $micron - $x}] 2 0 \
-                  [expr {$y - [$box yMin] / $micron}] 0 -2 [expr {[$box yMax] / $micron - $y}] 0 2]
-  set nearest [lrange [lsort -real -index 0 -stride 3 $edges] 0 2]
-  set location [list [expr {$x + [lindex $nearest 1]}] [expr {$y + [lindex $nearest 2]}]]
-  set tap [nearest_tap $taps {*}$location [expr {$target - $buffer_delay}] 60]
-  hang_buffer $block $micron $iterm $tap clkbuf_$index clk_$index $location
-  lappend sram_hangers $name/clk clkbuf_$index/A $target
-}
-detailed_placement
-estimate_parasitics -placement
-for {set pass 1} {$pass <= 2} {incr pass} {
-  puts "cts: pass $pass moved [refine_taps $block $micron $taps $sram_hangers 60] SRAM buffers"
-}
-set hangers [concat $tile_hangers $sram_hangers]
-sta::worst_slack_cmd max
-foreach {pin_name input_name target} $hangers {
+foreach {pin_name input_name target} $tile_hangers {
   puts [format "cts: %s at %.1f ps, target %.1f ps" $pin_name [clock_arrival [get_pins $pin_name] ss] $target]
+}
+dict for {name chain} $sram_chains {
+  puts [format "cts: %s/clk at %.1f ps, target %.1f ps, chain of %d" $name \
+    [clock_arrival [get_pins $name/clk] ss] [sram_target $name $sram_lead] [lindex $chain 2]]
 }
 
 # Move the registers on port paths to taps near the mean arrival, since the
