@@ -52,9 +52,9 @@ $(TILE_STAMPS)/pdn: $(TILE_BUILD)/3_scan.odb FORCE
 $(TILE_STAMPS)/global: $(TILE_BUILD)/4_pdn.odb FORCE
 	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/global.tcl $(TILE_FLOW)/stitch.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
 $(TILE_STAMPS)/place: $(TILE_BUILD)/5_global.odb FORCE
-	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/place.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_FLOW)/picture.py $(TILE_SDC) $<
+	@$(STAMP) $@ $(TILE_FLOW)/libraries.tcl $(TILE_FLOW)/place.tcl flow/mirror.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_FLOW)/picture.py $(TILE_SDC) $<
 $(TILE_STAMPS)/cts: $(TILE_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl flow/steps.tcl $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
+	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/cts.tcl flow/mirror.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
 $(TILE_STAMPS)/route: $(TILE_BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(TILE_FLOW)/corners.tcl flow/steps.tcl $(TILE_FLOW)/route.tcl $(TILE_FLOW)/route_layers.tcl $(TILE_SDC) $<
 $(TILE_STAMPS)/final: $(TILE_BUILD)/route.odb FORCE
@@ -84,9 +84,11 @@ $(TILE_BUILD)/5_global.odb: $(TILE_STAMPS)/global
 
 $(TILE_BUILD)/place.odb: $(TILE_STAMPS)/place
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE_LOGS)/6_place.log $(TILE_FLOW)/place.tcl
+	MIRROR_DB=$@ MIRROR_DEF=$(TILE_BUILD)/place.def $(MIRROR_RUN) -log $(TILE_LOGS)/6_place_mirror.log flow/mirror.tcl || { rm -f $@; exit 1; }
 
 $(TILE_BUILD)/cts.odb: $(TILE_STAMPS)/cts
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE_LOGS)/7_cts.log $(TILE_FLOW)/cts.tcl
+	MIRROR_DB=$@ $(MIRROR_RUN) -log $(TILE_LOGS)/7_cts_mirror.log flow/mirror.tcl || { rm -f $@; exit 1; }
 
 $(TILE_BUILD)/route.odb: $(TILE_STAMPS)/route
 	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE_LOGS)/8_route.log $(TILE_FLOW)/route.tcl

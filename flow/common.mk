@@ -13,6 +13,9 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
+# mirroring repeats only in a session of one thread (flow/mirror.tcl)
+MIRROR_RUN = $(OPENROAD) -no_init -no_splash -threads 1 -exit
+
 # content stamps
 STAMP := flow/stamp.sh
 .PHONY: FORCE

@@ -1,22 +1,6 @@
-# Placement, routing and finishing steps of both levels
+# Routing and finishing steps of both levels
 
 set ::flow_dir [file dirname [file normalize [info script]]]
-
-# Mirror cells for wire length, on one thread, right after a stage reads
-# the database that the stage before it legalized. The mirroring step's
-# result depends on the state of the session that runs it. Inside the tile's
-# clock tree stage, whose database before the step was byte-identical in
-# two builds of one commit, it mirrored 8,585 cells in one and 8,586 in the
-# other at six threads. From that database saved, it mirrored 8,585 cells at
-# 1, 4 and 8 threads and 8,586 at 2 and 6, and each count repeated in every
-# fresh session; run at one thread after the repair in the stage itself, it
-# mirrored 8,586. So no stage mirrors after its own repair: the next one
-# does, first.
-proc mirror_on_one_thread {threads} {
-  set_thread_count 1
-  optimize_mirroring
-  set_thread_count $threads
-}
 
 # Route globally and stop on any overflow, because the detailed router takes
 # hours on a congested block and ends with shorts all the same.

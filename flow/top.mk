@@ -23,6 +23,7 @@ TOP_TILE_GDS ?= $(TILE_BUILD)/final.gds
 TOP_THREADS ?= 8
 TOP_CPUS ?= 0-7
 TOP_OPENROAD = QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
+TOP_MIRROR = taskset -c $(TOP_CPUS) $(MIRROR_RUN)
 
 export TOP_BUILD TOP_SDC TOP_THREADS TOP_PERIOD_PS TOP_TILE_LEF TOP_TILE_LIB TOP_TILE_FAST_LIB TOP_TILE_GDS TOP_RTL
 
@@ -35,9 +36,9 @@ $(TOP_STAMPS)/floorplan: $(TOP_BUILD)/1_synth.v $(TOP_TILE_LEF) FORCE
 $(TOP_STAMPS)/pdn: $(TOP_BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/pdn.tcl $<
 $(TOP_STAMPS)/place: $(TOP_BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_SDC) $<
+	@$(STAMP) $@ $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl flow/mirror.tcl $(TOP_SDC) $<
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) \
+	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl flow/mirror.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) \
 	  $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $<
 $(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP_FLOW)/corners.tcl flow/steps.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SDC) $<
@@ -61,10 +62,12 @@ $(TOP_BUILD)/pdn.odb: $(TOP_STAMPS)/pdn
 
 $(TOP_BUILD)/place.odb: $(TOP_STAMPS)/place
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/4_place.log $(TOP_FLOW)/place.tcl
+	MIRROR_DB=$@ MIRROR_DEF=$(TOP_BUILD)/place.def $(TOP_MIRROR) -log $(TOP_LOGS)/4_place_mirror.log flow/mirror.tcl || { rm -f $@; exit 1; }
 
 $(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/5_cts.log $(TOP_FLOW)/cts.tcl
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/5_cts_repair.log $(TOP_FLOW)/cts_repair.tcl
+	MIRROR_DB=$@ $(TOP_MIRROR) -log $(TOP_LOGS)/5_cts_mirror.log flow/mirror.tcl || { rm -f $@; exit 1; }
 
 $(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/6_route.log $(TOP_FLOW)/route.tcl

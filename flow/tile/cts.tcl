@@ -1,9 +1,7 @@
 # Tile clock tree and timing repair
 source $::env(FLOW_DIR)/corners.tcl
-source $::env(FLOW_DIR)/../steps.tcl
 
 read_db $build/place.odb
-mirror_on_one_thread $::env(THREADS)
 tile_read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 tile_dont_use
@@ -71,7 +69,7 @@ repair_timing -hold -hold_margin 15 -repair_tns 100 -max_buffer_percent 30
 report_corners "cts: after hold repair"
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 
-# legalize; the routing stage mirrors the cells first (mirror_on_one_thread)
+# legalize
 join_fence $block
 detailed_placement
 check_placement -verbose

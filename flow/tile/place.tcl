@@ -57,7 +57,6 @@ puts "place: after legalization, WNS [sta::format_time [sta::worst_slack_cmd max
 repair_timing -setup -repair_tns 100
 join_fence $block
 detailed_placement
-# the clock tree stage mirrors the cells first (mirror_on_one_thread)
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -3,7 +3,6 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/../steps.tcl
 
 read_db $build/cts.odb
-mirror_on_one_thread $::env(THREADS)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1

@@ -1,9 +1,7 @@
 # Top-level clock tree and timing repair
 
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/../steps.tcl
 read_db $build/place.odb
-mirror_on_one_thread $::env(TOP_THREADS)
 source $platform/setRC.tcl
 top_dont_use
 source [file dirname [info script]]/route_layers.tcl

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 report_corners "cts: after hold repair"
 puts "cts: hold repair took [expr {[clock seconds] - $start}] s, $hold_buffers hold buffers"
 
-# legalize; the routing stage mirrors the cells first (mirror_on_one_thread)
+# legalize
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -72,7 +72,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
-# legalize; the clock tree stage mirrors the cells first (mirror_on_one_thread)
+# legalize
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,7 +3,6 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../steps.tcl
 read_db $build/cts.odb
-mirror_on_one_thread $::env(TOP_THREADS)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 top_dont_use
