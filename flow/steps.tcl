@@ -115,6 +115,13 @@ proc stream_gds {design extra_lefs extra_gds} {
   puts "finish: streamed final.gds in [expr {[clock seconds] - $start}] s"
 }
 
+# Write a SPEF with an empty date in its header, so that two builds of one
+# commit give equal files.
+proc write_spef_undated {file} {
+  write_spef $file
+  exec sed -i {1,10s/^\*DATE ".*"$/*DATE ""/} $file
+}
+
 # Extract with the platform's rules. ASAP7 has one set, so the same SPEF is
 # read at both corners, once for each.
 proc extract_final {} {
@@ -122,7 +129,7 @@ proc extract_final {} {
   set start [clock seconds]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/final.spef
+  write_spef_undated $build/final.spef
   foreach corner {ss ff} {
     read_spef -corner $corner $build/final.spef
   }

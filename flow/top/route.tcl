@@ -59,7 +59,7 @@ write_db $build/route.odb
 # router's patches. The ECO stage times the routed top on this SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
+write_spef_undated $build/route.spef
 
 # Draw the routed top without the supply nets, which would cover the
 # signal wires at this scale.
