@@ -6,7 +6,7 @@ include flow/common.mk
 
 .PHONY: help test
 help:
-	@echo "make test | signoff | tile-synth ... tile-views | top-synth ... top-final | reports-layout | reports-timing | reports-flat"
+	@echo "make test | signoff | release | tile-synth ... tile-views | top-synth ... top-final | views | reports-layout | reports-timing | reports-flat | checksums"
 
 # every check of CI, the tile flow through global placement among them
 test:
@@ -137,6 +137,11 @@ include flow/reports/layout.mk
 include flow/reports/timing.mk
 include flow/reports/flat.mk
 include flow/views.mk
+
+# checksums of every stage output at both levels, or against a second build
+.PHONY: checksums
+checksums:
+	python3 flow/stage_checksums.py build $(OTHER_BUILD)
 
 # Both levels to GDS, the sign-off command at each and the own checks
 .PHONY: signoff release

@@ -353,7 +353,7 @@ The feeder raises ``in_ready`` only when bank 0 of the tile that it is loading i
 Register map
 ============
 
-Data is 16 bits. Bits that a register does not use read 0, and writes to them are ignored. Reads have no side effects. All registers are in the ``clk`` domain and is reset by ``rst_n`` only.
+Data is 16 bits. Bits that a register does not use read 0, and writes to them are ignored. Reads have no side effects. All registers are in the ``clk`` domain and are reset by ``rst_n`` only.
 
 .. list-table::
    :header-rows: 1
