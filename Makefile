@@ -6,7 +6,7 @@ include flow/common.mk
 
 .PHONY: help test
 help:
-	@echo "make test | signoff | tile-synth ... tile-views | top-synth ... top-final | reports-layout | reports-timing | reports-flat"
+	@echo "make test | signoff | tile-synth ... tile-views | top-synth ... top-final | reports-layout | reports-timing | reports-flat | eco-source | eco-count-bench"
 
 # every check of CI, the tile flow through global placement among them
 test:
@@ -135,6 +135,10 @@ include flow/reports/layout.mk
 include flow/reports/timing.mk
 include flow/reports/flat.mk
 include flow/views.mk
+
+# ECO level: patched copy of the sources and the counter bench
+
+include flow/eco.mk
 
 # Both levels to GDS, the sign-off command at each and the own checks
 .PHONY: signoff release
