@@ -4,7 +4,7 @@ ECO ?= blocks
 ECO_DIR := eco/$(ECO)
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES := $(ECO_DIR)/rtl.patch
+ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
 
 # The copy takes the frozen files as they are checked out. Python caches and
 # other leftovers in these folders stay out of it.
