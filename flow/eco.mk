@@ -28,3 +28,8 @@ $(ECO_SOURCE)/applied: $(ECO_BUILD)/stamps/source
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied
 	@echo "eco: $(ECO_SOURCE) holds the frozen sources with $(notdir $(ECO_PATCHES))"
+
+# the counting module alone, through the wrap, on every call
+.PHONY: eco-count-bench
+eco-count-bench: $(ECO_SOURCE)/applied
+	@ECO_SOURCE=$(ECO_SOURCE) bash $(ECO_DIR)/count_bench.sh
