@@ -353,7 +353,7 @@ The feeder raises ``in_ready`` only when bank 0 of the tile that it is loading i
 Register map
 ============
 
-Data is 16 bits. Bits that a register does not use read 0, and writes to them are ignored. Reads have no side effects. All registers are in the ``clk`` domain and is reset by ``rst_n`` only.
+Data is 16 bits. Bits that a register does not use read 0, and writes to them are ignored. Reads have no side effects. All registers are in the ``clk`` domain and are reset by ``rst_n`` only. ``BLOCKS`` is present from release 1.1 on.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +394,11 @@ Data is 16 bits. Bits that a register does not use read 0, and writes to them ar
      - ro
      - [7:0] ``BLOCK_WIDTH``, [15:8] ``BLOCK_HEIGHT`` (32)
      - constant
+   * - 0x6
+     - ``BLOCKS``
+     - ro
+     - [15:0] count of blocks whose last output beat has been transferred on ``out_*`` since ``rst_n``, wrapping from 0xFFFF to 0
+     - 0x0000
    * - 0xF
      - ``ID``
      - ro
@@ -542,12 +547,33 @@ The feeder counts the beats of the block it is loading from 0 to ``BEATS_PER_BLO
      - The first accepted beat is taken as beat 0 of tile 0, so the rest of the block ends with an early ``in_last`` and is dropped. The next block is loaded normally.
      - 1 (counted from its reset value)
 
-``ERRORS`` stays at 0xFFFF once it is there. If a block is dropped in the same ``clk`` cycle as a write to ``ERRORS`` is performed, the order is free, and ``ERRORS`` reads 0 or 1 afterwards. In general, a read returns the values of the ``clk`` cycle in which it is performed, and an event in that same cycle may or may not be included.
+``ERRORS`` stays at 0xFFFF once it is there. If a block is dropped in the same ``clk`` cycle as a write to ``ERRORS`` is performed, the order is free, and ``ERRORS`` reads 0 or 1 afterwards. In general, a read returns the values of the ``clk`` cycle in which it is performed, and an event in that same cycle may or may not be included. ``BLOCKS`` has a fixed order instead, given below.
+
+Delivered blocks
+----------------
+
+``BLOCKS`` counts the transfers on ``out_*`` of beats with ``out_last`` at 1. Every block that leaves the design ends with exactly one such beat, so the count is the number of blocks delivered since ``rst_n``, modulo 65,536. A last beat that waits with ``out_ready`` at 0 is counted only when it is transferred, however long the stall. After 0xFFFF the next block takes the count to 0x0000. Unlike ``ERRORS``, it does not saturate.
+
+A dropped (malformed) block produces no output beat and never reaches ``BLOCKS``, and neither does a block lost in a reset. Once the output is idle, ``BLOCKS`` therefore equals the number of well-formed blocks accepted since ``rst_n`` (modulo 65,536), whatever malformed input came between them.
+
+A read samples ``BLOCKS`` at the rising ``clk`` edge that loads the read-data hold register (step 3 of the crossing). The count follows the output two edges late, so a last beat counts for a read as follows:
+
+=======================================================  ============================
+Last beat transferred at                                 The read returns
+=======================================================  ============================
+the edge that loads the read (the same ``clk`` cycle)    the count without that block
+the edge before that                                     the count without that block
+two or more edges earlier                                the count with that block
+=======================================================  ============================
+
+A read performed in the same ``clk`` cycle as the transfer of a last beat thus returns the count from before that block. The order is fixed, not free, and you always read a value that ``BLOCKS`` held in one cycle.
+
+``rst_n`` alone sets ``BLOCKS`` to 0 together with the other registers. Last beats transferred after ``rst_n`` falls but before it takes effect (see Reset in mid-traffic below) are cleared with the rest, so ``BLOCKS`` reads 0 after the reset and then counts only blocks that leave after it. ``cfg_rst_n`` alone does not change ``BLOCKS``, which goes on counting through that reset. A read of ``BLOCKS`` that is in flight when ``cfg_rst_n`` asserts follows Request in flight when a reset asserts below. If you hold the request through the reset, it is served afterwards with the count of the cycle in which it is then performed.
 
 Read-only and unmapped addresses
 --------------------------------
 
-A write to ``STATUS``, ``GEOMETRY``, ``ID`` or an unmapped address is acknowledged normally and changes nothing. A read of an unmapped address returns 0.
+A write to ``STATUS``, ``GEOMETRY``, ``BLOCKS``, ``ID`` or an unmapped address is acknowledged normally and changes nothing. A read of an unmapped address returns 0.
 
 Register access during a reset
 ------------------------------
@@ -568,7 +594,7 @@ If ``cfg_rst_n`` asserts while a request is in flight, ``cfg_ack`` falls (or doe
 Reset in mid-traffic
 --------------------
 
-``rst_n`` takes effect a few ``clk`` cycles after it falls, through its synchronizer and the reset pipeline. Beats transferred on ``in_*`` or ``out_*`` before then are normal transfers. From then until the ``clk`` domain has left reset, ``in_ready`` and ``out_valid`` are 0. Every block in flight is lost, and no further beat of those blocks appears. The feeder starts again at word 0 of tile 0, and the settings and ``ERRORS`` have their reset values. ``cfg_rst_n`` alone does not disturb the pixel streams or the settings.
+``rst_n`` takes effect a few ``clk`` cycles after it falls, through its synchronizer and the reset pipeline. Beats transferred on ``in_*`` or ``out_*`` before then are normal transfers. From then until the ``clk`` domain has left reset, ``in_ready`` and ``out_valid`` are 0. Every block in flight is lost, and no further beat of those blocks appears. The feeder starts again at word 0 of tile 0, and the settings, ``ERRORS`` and ``BLOCKS`` have their reset values. ``cfg_rst_n`` alone does not disturb the pixel streams, the settings or ``BLOCKS``.
 
 First access after a reset
 --------------------------

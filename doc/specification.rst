@@ -53,6 +53,16 @@ The collector merges the FIFOs round robin into one output register stage with a
 
 At most two tiles are in iteration 4 at once, because iteration 4 takes about 808 cycles and blocks start 512 cycles apart. Each of them produces 336 beats in about 808 cycles (0.42 beats per cycle), and the collector drains one beat per cycle.
 
+Block count
+-----------
+
+From release 1.1 the register ``BLOCKS`` counts the blocks delivered, one for each transfer of a beat with ``out_last`` on ``out_*``. The count is kept in ``dre_block_count`` in two stages:
+
+1. A flip-flop registers ``out_valid`` AND ``out_ready`` AND ``out_last`` beside the collector's output flops. ``out_ready`` leaves 303 ps inside the block and already selects between two flopped beats at each of those flops, so the count loads it with one gate input more and no 16-bit enable.
+2. In the next cycle that pulse increments the 16-bit count, which is placed beside the register block in the north-west corner so that the read multiplexer takes it over short wires. The pulse has a full cycle to cross the top from the east end, about 450 um.
+
+A read therefore sees a last beat two ``clk`` edges after its transfer. The rule at the ports is given in the Hureaulite-DRE interface, section Delivered blocks. The count is reset by ``rst_n`` through the register block's reset leaf. The pulse flop has no reset, because the collector, on a leaf of the same stage, holds ``out_valid`` at 0 from the first edge of a reset, and the pulse is 0 again before the count leaves reset. The 17 flops are ordinary top ``clk`` flops and are scanned like every other.
+
 Settings
 --------
 
@@ -164,6 +174,8 @@ Top units
      - The request/acknowledge port in the ``cfg_clk`` domain.
    * - ``dre_cfg_regs``
      - Settings, status and error count in the ``clk`` domain.
+   * - ``dre_block_count``
+     - Transfer register and count of delivered blocks for ``BLOCKS``.
    * - ``dre_sync``, ``dre_reset_sync``
      - Two-flop synchronizer wrappers for signals and for resets.
 
@@ -277,7 +289,7 @@ Resets
 
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one. ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is sampled by a two-flop synchronizer (``dre_reset_sync``) in its own domain. The ``clk`` reset is then pipelined to the tiles, so that no net fans out to every flop.
 
-``rst_n`` resets the whole ``clk`` domain: the tiles, the feeder, the collector, the settings and error registers, and the ``clk`` side of the register-port crossing. ``cfg_rst_n`` resets only the ``cfg_clk`` side of the register port and leaves the settings alone. No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` resets the whole ``clk`` domain: the tiles, the feeder, the collector, the settings, error and block count registers, and the ``clk`` side of the register-port crossing. ``cfg_rst_n`` resets only the ``cfg_clk`` side of the register port and leaves the settings alone. No port accepts a transfer while the logic behind it is in reset.
 
 Minimum length
 --------------
