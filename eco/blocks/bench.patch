@@ -13,7 +13,7 @@ index 909a27f..0cd2dfc 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/dre_tb.sv b/tb/dre_tb.sv
-index 1a007d4..101ba48 100644
+index 1a007d4..fed9521 100644
 --- a/tb/dre_tb.sv
 +++ b/tb/dre_tb.sv
 @@ -81,12 +81,13 @@ module dre_tb;
@@ -89,13 +89,15 @@ index 1a007d4..101ba48 100644
      cfg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS when idle");
  
      // clear the count and drop one more
-@@ -1180,11 +1218,215 @@ module dre_tb;
+@@ -1180,11 +1218,217 @@ module dre_tb;
      check_errors("after a well-formed block");
    endtask
  
 +  // Step the output one beat at a time until a last beat waits on out_* with
-+  // out_ready low. The steps are decided at falling clk edges and reach
-+  // out_ready through the driver at the next rising edge.
++  // out_ready low. Each step is decided at a falling clk edge and passed on
++  // by the driver at the next rising edge, because Verilator can let a task's
++  // nonblocking assignment made at a rising edge reach the design at that
++  // same edge.
 +  task automatic hold_last_beat(input int timeout);
 +    int waited;
 +    held_ready = 1'b0;
@@ -305,7 +307,7 @@ index 1a007d4..101ba48 100644
      $display("reset: rst_n and cfg_rst_n alone in mid-traffic");
      set_traffic(READY_RANDOM, 80, 0);
      send_case(CASE_STEP2);
-@@ -1203,6 +1445,7 @@ module dre_tb;
+@@ -1203,6 +1447,7 @@ module dre_tb;
        end
      join
      expect_threshold(16'h0020, 16'h02aa, "after rst_n during a write", data);
@@ -313,7 +315,7 @@ index 1a007d4..101ba48 100644
      cfg_expect(ADDR_STEP, 16'h0000, "STEP after rst_n");
      cfg_expect(ADDR_BYPASS, 16'h0000, "BYPASS after rst_n");
      while (board.errors_model == 0 && in_queue.size() != 0) begin
-@@ -1222,6 +1465,7 @@ module dre_tb;
+@@ -1222,6 +1467,7 @@ module dre_tb;
      cfg_cycle_offset();
      core_reset_pulse(100 * period_ns);
      cfg_expect(ADDR_STEP, 16'h0000, "STEP read in the first cfg_clk cycle after rst_n");
@@ -321,7 +323,7 @@ index 1a007d4..101ba48 100644
  
      // cfg_rst_n while a write waits, request held
      send_blocks(8, 0);
-@@ -1476,6 +1720,7 @@ module dre_tb;
+@@ -1476,6 +1722,7 @@ module dre_tb;
      case (address)
        ADDR_STATUS: return STATUS_IDLE;
        ADDR_GEOMETRY: return GEOMETRY_VALUE;
@@ -329,7 +331,7 @@ index 1a007d4..101ba48 100644
        ADDR_ID: return ID_VALUE;
        default: return 16'h0000;
      endcase
-@@ -1589,6 +1834,7 @@ module dre_tb;
+@@ -1589,6 +1836,7 @@ module dre_tb;
      if (board.outstanding_blocks() != 0) begin
        fail("blocks left in the scoreboard at the end");
      end
@@ -337,7 +339,7 @@ index 1a007d4..101ba48 100644
      $display("bench: %0d blocks and %0d beats checked, %0d register transfers, %0d dropped blocks, %0d beats taken during reset",
        board.blocks_checked, board.beats_checked, cfg_transfers, board.drops_total, lost_beats);
      if (bank_reads_checked + bank_reads_skipped != 0) begin
-@@ -1648,6 +1894,7 @@ module dre_tb;
+@@ -1648,6 +1896,7 @@ module dre_tb;
        "minreset": test_minreset();
        "regs": test_regs();
        "saturation": test_saturation();
