@@ -50,6 +50,11 @@ check lock signoff lock
 check signoff_tile signoff run signoff/dre_tile.toml --only lock,design,bench,coverage,mutants --out build/tests/signoff_tile -j "$threads"
 check signoff_top signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants --out build/tests/signoff_top -j "$threads"
 
+# ECO level: the patched copy, the counter through its wrap, and the patched bench
+check eco_source make eco-source
+check eco_count make eco-count-bench
+check eco_bench signoff run signoff/dre_blocks.toml --only lock,design,bench --out build/tests/eco_bench -j "$threads"
+
 # bank read latency in every tile, which must also catch a late capture
 check bank_reads env THREADS="$threads" tb/bank_reads.sh
 
