@@ -51,10 +51,10 @@ index 8f705c7..09cc84a 100644
  endmodule
 diff --git a/rtl/dre_block_count.sv b/rtl/dre_block_count.sv
 new file mode 100644
-index 0000000..a3917b4
+index 0000000..2d93ee7
 --- /dev/null
 +++ b/rtl/dre_block_count.sv
-@@ -0,0 +1,35 @@
+@@ -0,0 +1,36 @@
 +// Delivered block count
 +
 +module dre_block_count
@@ -74,8 +74,9 @@ index 0000000..a3917b4
 +  logic last_transfer;
 +
 +  // Register the transfer first, so that out_ready drives one gate more and
-+  // no wide enable. No reset: the collector drops out_valid at the first
-+  // reset edge, so the pulse is 0 again before the count leaves reset.
++  // no wide enable. The pulse has no reset, because the collector drops
++  // out_valid at the first reset edge and the pulse is 0 again before the
++  // count leaves reset.
 +  always_ff @(posedge clk) begin
 +    last_transfer <= out_valid && out_ready && out_last;
 +  end
