@@ -6,7 +6,7 @@ include flow/common.mk
 
 .PHONY: help test
 help:
-	@echo "make test | signoff | release | tile-synth ... tile-views | top-synth ... top-final | views | reports-layout | reports-timing | reports-flat | checksums"
+	@echo "make test | signoff | release | tile-synth ... tile-views | top-synth ... top-final | views | reports-layout | reports-timing | reports-flat | checksums | eco-source | eco-count-bench"
 
 # every check of CI, the tile flow through global placement among them
 test:
@@ -137,6 +137,10 @@ include flow/reports/layout.mk
 include flow/reports/timing.mk
 include flow/reports/flat.mk
 include flow/views.mk
+
+# ECO level: patched copy of the sources and the counter bench
+
+include flow/eco.mk
 
 # checksums of every stage output at both levels, or against a second build
 .PHONY: checksums
