@@ -274,7 +274,7 @@ Each leaf drives, through chains of delay buffers:
 - a region of top registers, those in its half of the die (north or south of the spine centre) that lie closer to its column than to any other, with the registers of the end zones beyond the tiles as regions of their own;
 - each clock gate of its region, through a chain of the gate's own.
 
-A region's chain is as long as is needed for its registers to see the clock when the tiles' registers do, the tile's insertion (about 170 ps at SS) after their pins. A clock gate's chain is as long as is needed for its registers to arrive with the ungated ones. The flow measures both and corrects the chains a buffer at a time. The tree builder builds one tree below each region and one below each clock gate, and the SRAMs hang on taps of the region trees through a buffer each. Once the tree is built, the top's flops in each scan chain are reordered so that neighbours share a clock net, since neighbours on different branches would need hold buffers on their short scan paths.
+A region's chain is as long as is needed for its registers to see the clock when the tiles' registers do, the tile's insertion (about 170 ps at SS) after their pins. A clock gate's chain is as long as is needed for its registers to arrive with the ungated ones. The flow measures both and corrects the chains a buffer at a time. The tree builder builds one tree below each region and one below each clock gate. A leaf buffer whose farthest register lies over 20 um away is then moved to the centre of its registers, because the builder can leave a small tree's leaves at one end of their registers. Each SRAM hangs on a delay chain of its own from the leaf of its half and column, ending beside its clock pin. Its length is set from the mean arrival at the registers that drive the SRAM's inputs through the bank's logic, less 60 ps, and corrected a buffer at a time. Once the tree is built, the top's flops in each scan chain are reordered so that neighbours share a clock net, since neighbours on different branches would need hold buffers on their short scan paths.
 
 Port budgets at both levels count from the mean clock arrival at that level's registers (the Hureaulite-DRE interface, section Port timing). The tree must therefore place the registers on port paths within 30 ps of that mean arrival.
 
@@ -357,24 +357,27 @@ A bank read takes three cycles from the tile's address register to its data regi
 Summary
 -------
 
-===============================  ==================  ========================
-Figure                           Plan                Limit, target or need
-===============================  ==================  ========================
-Register-file flops              2,304
-Tile flops                       about 3,700
-Tile cells                       about 24,000
-Tile outline at 52%              96 x 64 um          2:3 rectangle
-Top outline                      465 x 235 um
-Tile cycles per block            about 3,620         at most 4,300
-Output pixels per clock          2.63 (2.5 at 48)    at least 2.5
-Credits per tile                 8                   3 for a 5-cycle loop
-Bank read                        3 cycles            at most 5 cycles
-Placed cells, whole block        about 204,000       nearest 204,000
-===============================  ==================  ========================
+===============================  ==================  ====================  ========================
+Figure                           Plan                As built (R15)        Limit, target or need
+===============================  ==================  ====================  ========================
+Register-file flops              2,304               2,304
+Tile flops                       about 3,700         4,390
+Tile cells                       about 24,000        20,821
+Tile outline                     96 x 64 um at 52%   93.15 x 62.10 um      2:3 rectangle
+Top cells of its own             not planned         21,329
+Top outline                      465 x 235 um        453.49 x 231.39 um
+Tile cycles per block            about 3,620         3,629                 at most 4,300
+Output pixels per clock          2.63 (2.5 at 48)    2.625                 at least 2.5
+Credits per tile                 8                   8                     3 for a 5-cycle loop
+Bank read                        3 cycles            3 cycles              at most 5 cycles
+Placed cells, whole block        about 204,000       187,897               nearest 204,000
+===============================  ==================  ====================  ========================
 
 Block width
 -----------
 
-The estimate of 204,000 cells counts cells as placed, with hold buffers, the clock tree and repair included (DR-7). ``BLOCK_WIDTH`` is set after the first synthesis and the first placement to 48, 56 or 64, whichever brings the placed total of eight tiles and the top nearest 204,000. At 48 a bank holds 192 words and the register file 1,728 flops, and at 56 they are 224 words and 2,016 flops. The chosen value is recorded in the run records.
+The estimate of 204,000 cells counts cells as placed, with hold buffers, the clock tree and repair included (DR-7). ``BLOCK_WIDTH`` is set after the first synthesis and the first placement to 48, 56 or 64, whichever brings the placed total of eight tiles and the top nearest 204,000. At 48 a bank holds 192 words and the register file 1,728 flops, and at 56 they are 224 words and 2,016 flops.
+
+``BLOCK_WIDTH`` is 64, the top of its range. The first placement gave 130,787 cells at 48, 137,595 at 56 and 145,715 at 64 (R02), so no width reaches 204,000, and the plan's cell estimate was high. As built (run R15), a tile holds 20,821 cells, 4,390 of them flops, on a 93.15 x 62.10 um outline, so the planned 96 x 64 um tile was not needed. The top holds 21,329 cells of its own, among them 2,132 hold buffers and 2,102 clock tree cells, on a 453.49 x 231.39 um outline. The placed total of eight tiles and the top is 187,897 cells, without tap and end-cap cells.
 
 The measured figures (cell counts, flops per unit, tile cycles, output rate, timing, IR drop) are in the run records, ``runs/`` in this repository.

@@ -43,6 +43,11 @@ R14    ``dre_tile``  6d0b206     release 1.0, make    +22.4   0       +8.7 FF   
 R14    ``dre``       6d0b206     release 1.0, make    +13.9   0       +2.3 FF   0         0      20,968 own cells, 1,862
                                   release, SIGNOFF                                               hold buffers, 1.61% drop
                                   PASS
+R15    ``dre_tile``  91cb602     two clean builds,    +17.7   0       +8.4 FF   0         0      20,821 cells, byte-identical
+                                  SIGNOFF PASS                                                   in both builds
+R15    ``dre``       91cb602     two clean builds,    +5.2    0       +0.6 FF   0         not    21,329 own cells, 2,132
+                                  SIGNOFF FAIL                                            ended  hold buffers, final layout
+                                  (electrical)                                                   byte-identical
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -79,6 +84,9 @@ Records:
   ``--release``, with the top's last stages rerun by hand.
 - ``r14-release.rst``: release 1.0, ``make release`` from a clean checkout
   in one run, to both levels' release verdicts.
+- ``r15-repeatable.rst``: why clean builds differed (the mirroring step)
+  and two clean builds of one commit that give equal final layouts, with
+  the top's leaves centred and its SRAMs on delay chains.
 
 RTL freeze
 ==========

@@ -31,16 +31,43 @@ own checks beside it, and `signoff run --release` at each level, in
 Nothing stands in `signoff/pending`. What is still open lies outside the
 sign-off's limits: the SRAMs' lead on their registers, 53.9 ps to 123.4 ps
 at SS against the plan's 60 +/- 15 ps (13 of 16 inside; `u_sram_13` is
-the earliest), thin hold margins at the top (+2.3 ps at FF in sign-off
-and in flat timing), and a tile flow that does not always repeat itself at
-the same thread count: the clock tree stage's mirroring step flipped 8,585
-cells in R13 and 8,586 in R11 and R14, and the layouts differ from there
-on (cause not found). Release 1.0 was first declared at commit 20e95f5 (run R13),
-whose `make signoff` stopped in the top's last stages and was finished by
-hand; R14 is the run that the release rests on, and 6d0b206 differs from
-20e95f5 only in records, notes, `flow/signoff.sh`, `flow/views.mk` and
-the Makefile's `release` target, with the same RTL, constraints and flow
-stages.
+the earliest), and thin hold margins at the top (+2.3 ps at FF in sign-off
+and in flat timing). Release 1.0 was first declared at commit 20e95f5 (run
+R13), whose `make signoff` stopped in the top's last stages and was
+finished by hand; R14 is the run that the release rests on, and 6d0b206
+differs from 20e95f5 only in records, notes, `flow/signoff.sh`,
+`flow/views.mk` and the Makefile's `release` target, with the same RTL,
+constraints and flow stages.
+
+## Since release 1.0
+
+A clean rebuild of release 1.0 did not give R14's layout. The cell
+mirroring step after the tile's clock tree flipped 8,585 cells in some
+builds and 8,586 in others at the same thread count, from byte-identical
+inputs, and its result follows the thread count of its session. It now
+runs in a session of its own with one thread after each place and clock
+tree stage (`flow/mirror.tcl`), and GDS and SPEF files are written
+without the time of writing. Two clean builds of commit 91cb602 (run R15,
+[runs/r15-repeatable.rst](runs/r15-repeatable.rst)) then gave
+byte-identical final netlists, DEF, SPEF and GDS at both levels, and
+`make checksums OTHER_BUILD=...` compares every stage output of two builds.
+The top's databases from routing on still differ in a few hundred bytes
+that no DEF shows.
+
+R15 also moves the top's widest clock leaves to the centre of their
+registers and hangs each SRAM on a delay chain of its own. The register
+clock slew fell to 27.9 ps at TT (59.8 ps in the other outcome of
+release 1.0, 37.0 ps in R14) and the SRAM leads to 40.9 to 66.8 ps at SS (two
+of 16 outside 60 +/- 15 ps). Hold at FF fell to +0.6 ps in the flow,
+below release 1.0's +2.3 ps, so R15 is not a release. Its tile passes sign-off; its top misses
+`electrical` by 0.8 ps of slew on one data pin (`u_bank_9.sram_wdata[103]`),
+so release 1.0.1 is not made and release 1.0 stands.
+
+The BLOCKS register of release 1.1 is built at the function level only: its
+RTL and testbench changes are patches in `eco/blocks`, applied to a copy by
+`make eco-source`, and `signoff/dre_blocks.toml` judges the patched copy
+(`make test` runs its lock, design and bench checks). Its physical ECO is
+not written yet.
 
 ## Targets and results
 
@@ -125,7 +152,15 @@ The flow stages are make targets: `tile-synth` to `tile-final` and
 `build/` and reruns only when the content of its inputs changes. `build/`
 is best made a link to a folder outside the checkout. The top runs on
 eight threads pinned to CPUs 0 to 7 (`TOP_THREADS`, `TOP_CPUS`), the tile
-on `THREADS` (six by default).
+on `THREADS` (six by default), and the sign-off on six. Results repeat
+only at the same thread counts.
+
+On this machine's 15 cores, `make release` took 4 h 34 min alone (R14):
+the tile to its views 63 min, the top to its final database 1 h 52 min,
+the recorded sign-off with the own checks 48 min and the release runs
+51 min, so `make signoff` takes about 3 h 45 min. With a second build
+beside it (R15), the tile took 61 min and the top 2 h 44 min, 50 min of it
+in a second ECO routing session after DRT-1231.
 
 ## Hand-off views
 
