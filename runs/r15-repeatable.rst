@@ -53,7 +53,7 @@ with. Inside the flow at six threads its result varied between 8,585 and
 8,586 from the same input, so it depends on the threads' timing there too.
 No source of the step is installed, so the cause inside it was not found
 further. R13 and A took the 8,585 branch; R11, R14 and B the 8,586 one,
-which is why the issue's clean rebuild gave R13's figures and not R14's.
+which is why a clean rebuild of f42ba13 can give R13's figures and not R14's.
 
 The GDS files differed between builds of equal layouts in the time stamps
 that KLayout writes, and each SPEF in its ``*DATE`` line.
