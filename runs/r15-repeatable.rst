@@ -203,16 +203,16 @@ checks.
 At ``dre_tile`` it ended in SIGNOFF PASS (777 s), with the
 tile's figures of the R13 outcome (setup +17.7 ps at SS, hold +8.4 ps at FF
 in shift mode, clock slew 23.0 ps at TT, drop 0.35%, 9.18 mW, 20,821
-cells). At ``dre``, every group that had ended by 10:55 passed except
+cells). At ``dre``, every other group passed, DRC among them, except
 ``electrical``::
 
     FAIL  electrical   11 of 13 items passed, 278 s
           fail slew/func/SS: 1 pins over; worst u_bank_9.sram_wdata[103]$_DFF_P_/D 0.3208 ns (at most 0.32)
 
-So the top's verdict is SIGNOFF FAIL on one data pin 0.8 ps over the
-slew limit, a net of the bank front-end that the new SRAM hold buffers
-lengthen. Its ``drc`` group and the release runs had not ended when this
-record was written, and ``make release`` cannot pass. From the run's
+The top's run ended in ``SIGNOFF FAIL dre (not signed off): 28 passed;
+failed: electrical`` (DRC passed, 3 of 3 items), on one data pin 0.8 ps
+over the slew limit, a net of the bank front-end that the new SRAM hold
+buffers lengthen. ``make release`` therefore ran no release runs. From the run's
 timing files: setup +5.2 ps at SS and hold +0.6 ps at FF in both modes,
 and a register clock slew of at most 27.9 ps at TT
 (``u_collector.g_lane[0].g_entry[2].data[11]``), 38.4 ps at SS
