@@ -78,9 +78,14 @@ if [[ ${RELEASE:-0} == 1 ]]; then
     echo "signoff: release runs not started, a step failed"
     echo "release FAILED 0" >> "$status"
   else
+    # side by side: the top's run reads the recorded tile report, not this one
     mkdir -p build/signoff/release
-    step release_tile judge release_dre_tile build/signoff/release/dre_tile signoff/dre_tile.toml -j "$jobs" --release
+    step release_tile judge release_dre_tile build/signoff/release/dre_tile signoff/dre_tile.toml -j "$jobs" --release \
+      > build/signoff/release_tile_step.log 2>&1 &
+    release_tile=$!
     step release_top judge release_dre build/signoff/release/dre signoff/dre.toml -j "$jobs" --release
+    wait "$release_tile"
+    cat build/signoff/release_tile_step.log
   fi
 fi
 

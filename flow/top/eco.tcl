@@ -61,8 +61,12 @@ puts "eco: $swapped cells behind out_ready swapped to SLVT"
 # Repair setup at SS and then hold at both corners. The hold margin covers
 # the difference between this extraction and sign-off's, and the setup
 # margin keeps hold buffers off the paths that the swap sped up.
+# Slew is repaired with the route stage's margin of 10%: on R15's final
+# extraction 21 pins came within 10% of the 320 ps limit and one tile
+# output, u_tile_4/bank1_wdata[103] into a bank register, passed it by
+# 0.8 ps, after a repair here without margin had left it.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 if {[catch {repair_timing -hold -setup_margin 10 -hold_margin 5 -repair_tns 100 -max_buffer_percent 10} message]} {
   puts "eco: hold repair stopped: $message"
