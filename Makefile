@@ -149,9 +149,9 @@ checksums:
 
 # Both levels to GDS, the sign-off command at each and the own checks
 .PHONY: signoff release
-signoff: tile-views top-final
+signoff: tile-views top-final eco-layout
 	THREADS=$(THREADS) bash flow/signoff.sh
 
-# make signoff, then signoff run --release at both levels
-release: tile-views top-final
+# make signoff, then signoff run --release at both levels and the ECO level
+release: tile-views top-final eco-layout
 	RELEASE=1 THREADS=$(THREADS) bash flow/signoff.sh

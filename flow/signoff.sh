@@ -1,10 +1,12 @@
 #!/bin/bash
-# Sign-off of both levels and the own checks
+# Sign-off of both levels, the ECO level and the own checks
 #
 # The sign-off command runs at each level, the tile first, since the top's
-# levels check reads the tile's report. The own checks read the same final
-# databases and write only their own reports, so they run beside it; the
-# integration notes, which read the sign-off reports, are written after it.
+# levels check reads the tile's report, and then at the ECO level, the
+# released top with the BLOCKS register (flow/eco). The own checks read the
+# same final databases and write only their own reports, so they run beside
+# it; the integration notes, which read the sign-off reports, are written
+# after it.
 # SIGNOFF_RECORD=1 (the default) writes the figures to runs/signoff.csv.
 # RELEASE=1 adds a run with the release bars at each level, each in its own
 # folder, once the recorded runs have passed.
@@ -48,6 +50,7 @@ judge() {
 signoff_runs() {
   step signoff_tile judge dre_tile build/signoff/dre_tile signoff/dre_tile.toml -j "$jobs" "${flags[@]}"
   step signoff_top judge dre build/signoff/dre signoff/dre.toml -j "$jobs" "${flags[@]}"
+  step signoff_eco judge dre_blocks build/signoff/dre_blocks signoff/dre_blocks.toml -j "$jobs" "${flags[@]}"
 }
 
 # the sign-off command in the background, its output in a log of its own
@@ -63,6 +66,15 @@ step reports_timing make reports-timing
 step reports_flat make reports-flat
 step views make views
 step check_views tests/check_views.sh
+
+# the same own checks on the ECO level's layout (flow/eco), whose tile is
+# the released one
+step scan_eco env SCAN_BUILD=build/tests/scan_shift_eco tests/scan_shift.sh dre build/eco/dre/final.odb
+step reset_x_eco env NETLIST="build/eco/dre/final.v build/dre_tile/final.v" tests/reset_x.sh
+step eco_reports_layout make eco-reports-layout
+step eco_reports_flat make eco-reports-flat
+step eco_views make eco-views
+step eco_check_views make eco-check-views
 
 wait "$runs"
 echo "signoff: output of the sign-off runs (build/signoff/signoff_runs.log), verdicts:"
@@ -84,6 +96,7 @@ if [[ ${RELEASE:-0} == 1 ]]; then
       > build/signoff/release_tile_step.log 2>&1 &
     release_tile=$!
     step release_top judge release_dre build/signoff/release/dre signoff/dre.toml -j "$jobs" --release
+    step release_eco judge release_dre_blocks build/signoff/release/dre_blocks signoff/dre_blocks.toml -j "$jobs" --release
     wait "$release_tile"
     cat build/signoff/release_tile_step.log
   fi

@@ -54,6 +54,7 @@ check signoff_top signoff run signoff/dre.toml --only lock,design,bench,coverage
 check eco_source make eco-source
 check eco_count make eco-count-bench
 check eco_bench signoff run signoff/dre_blocks.toml --only lock,design,bench --out build/tests/eco_bench -j "$threads"
+check eco_patch tests/eco_patch.sh
 
 # bank read latency in every tile, which must also catch a late capture
 check bank_reads env THREADS="$threads" tb/bank_reads.sh
