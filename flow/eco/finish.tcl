@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../top/corners.tcl
 source [file dirname [info script]]/../steps.tcl
 set reports $build/reports
+file mkdir $reports
 read_db $build/eco_routed.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -80,3 +81,13 @@ report_checks -through $through -path_delay min -scenes ff -group_path_count 5 -
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 puts "eco: [join $results {, }]"
+
+# The layout with the new cells marked (flow/eco/picture.py)
+set list [open $reports/eco_new_cells.txt w]
+puts $list [join $new_names \n]
+close $list
+set lefs [list $platform/lef/fakeram_256x128.lef [file normalize $::env(TOP_TILE_LEF)]]
+foreach flavor {L SL R} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+puts [exec python3 $::flow_dir/eco/picture.py $build/final.def $reports/eco_new_cells.txt $reports/eco_cells.png {*}$lefs]
