@@ -59,9 +59,9 @@ Block count
 From release 1.1 the register ``BLOCKS`` counts the blocks delivered, one for each transfer of a beat with ``out_last`` on ``out_*``. The count is kept in ``dre_block_count`` in two stages:
 
 1. A flip-flop registers ``out_valid`` AND ``out_ready`` AND ``out_last`` beside the collector's output flops. ``out_ready`` leaves 303 ps inside the block and already selects between two flopped beats at each of those flops, so the count loads it with one gate input more and no 16-bit enable.
-2. In the next cycle that pulse increments the 16-bit count, which is placed beside the register block in the north-west corner so that the read multiplexer takes it over short wires. The pulse has a full cycle to cross the top from the east end, about 450 um.
+2. In the next cycle that pulse increments the 16-bit count. The count's next state, as synthesised, is a ripple chain that takes the pulse at its first gate, so the pulse's wire and the chain share one cycle. Beside the register block in the north-west corner, about 430 um from the collector, the two missed setup by 48 ps at SS on placement estimates, in a trial of the layout change on run R15's database. The count therefore stands in the spine's channel between ``u_sram_9`` and ``u_sram_2`` (x about 125 um, y about 125 um): the pulse crosses about 320 um to it, and the sixteen count bits the remaining 215 um to the read multiplexer, whose logic is four gates deep. Both wires are buffered.
 
-A read therefore sees a last beat two ``clk`` edges after its transfer. The rule at the ports is given in the Hureaulite-DRE interface, section Delivered blocks. The count is reset by ``rst_n`` through the register block's reset leaf. The pulse flop has no reset, because the collector, on a leaf of the same stage, holds ``out_valid`` at 0 from the first edge of a reset, and the pulse is 0 again before the count leaves reset. The 17 flops are ordinary top ``clk`` flops and are scanned like every other.
+A read therefore sees a last beat two ``clk`` edges after its transfer. The rule at the ports is given in the Hureaulite-DRE interface, section Delivered blocks. The count is reset by ``rst_n`` through the register block's reset stage (``rst_regs_n``), tapped at the nearest buffer of its tree. The pulse flop has no reset, because the collector, on a leaf of the same stage, holds ``out_valid`` at 0 from the first edge of a reset, and the pulse is 0 again before the count leaves reset. The 17 flops are ordinary top ``clk`` flops and are scanned like every other.
 
 Settings
 --------
