@@ -8,10 +8,10 @@
 
 source [file dirname [info script]]/../top/corners.tcl
 source [file dirname [info script]]/../steps.tcl
-source [file dirname [info script]]/../top/route_layers.tcl
 set reports $build/reports
 set stage_start [clock seconds]
 read_db $build/eco_placed.odb
+source [file dirname [info script]]/../top/route_layers.tcl
 set block [ord::get_db_block]
 
 set retried {}
