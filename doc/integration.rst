@@ -83,9 +83,9 @@ design within the last column.
 ======  ==========  =========  ===========================  =============================  ========================  ===
 Corner  Setup (ps)  Hold (ps)  Latest clock to output (ps)  Earliest clock to output (ps)  Without OCV, within (ps)  Run
 ======  ==========  =========  ===========================  =============================  ========================  ===
-SS      30.2        29.2       33.0                         57.1                           1.1                       R14
-TT      22.5        21.7       24.3                         40.4                           0.8                       R14
-FF      18.3        17.6       19.5                         31.7                           0.7                       R14
+SS      30.0        28.5       32.9                         53.8                           1.8                       R16
+TT      22.4        21.2       24.3                         38.9                           1.3                       R16
+FF      18.1        17.2       19.4                         30.5                           1.0                       R16
 ======  ==========  =========  ===========================  =============================  ========================  ===
 
 .. end of generated views
@@ -340,10 +340,10 @@ R14 is judged against the shares of 0.5% and 2.5%.
 =============  ====  ===========  =====  =============  =====  =======  ===
 Level          Rail  Static drop  mV     Worst at (um)  Share  Verdict  Run
 =============  ====  ===========  =====  =============  =====  =======  ===
-tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R14
-tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R14
-top, estimate  VDD   1.61%        11.30  279.3, 197.2   2.5%   met      R14
-top, estimate  VSS   1.45%        10.20  356.7, 130.1   2.5%   met      R14
+tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R16
+tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R16
+top, estimate  VDD   1.62%        11.30  279.3, 197.2   2.5%   met      R16
+top, estimate  VSS   1.44%        10.10  356.6, 144.7   2.5%   met      R16
 =============  ====  ===========  =====  =============  =====  =======  ===
 
 .. end of generated drop
@@ -358,8 +358,8 @@ estimate, so it is an estimate too.
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 Level          Corner  Total (mW)  Clock (mW)  Leakage (mW)  Tiles and SRAMs (mW)  Workload (us)  Run
 =============  ======  ==========  ==========  ============  ====================  =============  ===
-tile           TT      9.2         2.99        0.05          none                  15.9           R14
-top, estimate  TT      194.4       9.04        2.10          178.1                 15.9           R14
+tile           TT      9.2         2.99        0.05          none                  15.9           R16
+top, estimate  TT      194.9       9.53        2.10          178.1                 15.9           R16
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 
 .. end of generated power
@@ -380,13 +380,13 @@ only the register port's 40 registers.
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 Level  Clock        Corner  Registers  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)  Run
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
-tile   ``clk``      SS      4390       180.3          193.6      207.6        27.3       R14
-tile   ``clk``      TT      4390       131.4          140.3      149.0        17.7       R14
-tile   ``clk``      FF      4390       104.7          111.1      118.2        13.5       R14
-top    ``clk``      SS      6527       421.9          447.6      481.1        59.2       R14
-top    ``clk``      FF      6527       262.5          275.9      300.5        38.0       R14
-top    ``cfg_clk``  SS      40         49.4           50.0       50.6         1.3        R14
-top    ``cfg_clk``  FF      40         28.7           29.3       29.9         1.1        R14
+tile   ``clk``      SS      4390       180.1          193.4      206.7        26.6       R16
+tile   ``clk``      TT      4390       131.3          140.1      148.6        17.2       R16
+tile   ``clk``      FF      4390       104.8          111.0      117.8        13.0       R16
+top    ``clk``      SS      6527       408.1          443.7      471.2        63.1       R16
+top    ``clk``      FF      6527       251.4          273.4      292.8        41.3       R16
+top    ``cfg_clk``  SS      40         50.1           50.4       50.7         0.7        R16
+top    ``cfg_clk``  FF      40         29.4           29.8       30.3         0.8        R16
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 
 .. end of generated clocks
@@ -403,8 +403,8 @@ sign-off limits a register clock pin's slew to 60 ps at TT.
 =====  ====================================  ==========  =========  ===
 Level  Worst register clock slew at TT (ps)  Limit (ps)  Pins over  Run
 =====  ====================================  ==========  =========  ===
-tile   22.14                                 60          0 of 4390  R14
-top    36.976                                60          0 of 6567  R14
+tile   23.013                                60          0 of 4390  R16
+top    27.89                                 60          0 of 6567  R16
 =====  ====================================  ==========  =========  ===
 
 .. end of generated clock slews
@@ -420,12 +420,12 @@ insertion to balance your neighbouring registers against.
 ===========  ======  ====================  ==========================  =================================  ===
 Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers' mean from the pin (ps)  Run
 ===========  ======  ====================  ==========================  =================================  ===
-``clk``      SS      2.59                  19.6                        437.4                              R14
-``clk``      TT      2.77                  12.9                        331.1                              R14
-``clk``      FF      3.05                  9.7                         271.2                              R14
-``cfg_clk``  SS      3.13                  21.3                        38.4                               R14
-``cfg_clk``  TT      3.31                  14.2                        29.3                               R14
-``cfg_clk``  FF      3.59                  10.6                        24.2                               R14
+``clk``      SS      2.59                  19.6                        433.6                              R16
+``clk``      TT      2.77                  12.9                        328.2                              R16
+``clk``      FF      3.05                  9.7                         268.8                              R16
+``cfg_clk``  SS      3.08                  21.1                        38.9                               R16
+``cfg_clk``  TT      3.26                  14.1                        29.7                               R16
+``cfg_clk``  FF      3.54                  10.5                        24.7                               R16
 ===========  ======  ====================  ==========================  =================================  ===
 
 .. end of generated clock pins

@@ -48,6 +48,12 @@ R15    ``dre_tile``  91cb602     two clean builds,    +17.7   0       +8.4 FF   
 R15    ``dre``       91cb602     two clean builds,    +5.2    0       +0.6 FF   0         not    21,329 own cells, 2,132
                                   SIGNOFF FAIL                                            ended  hold buffers, final layout
                                   (electrical)                                                   byte-identical
+R16    ``dre_tile``  4298439     release 1.0.1, two   +17.7   0       +8.4 FF   0         0      20,821 cells, byte-identical
+                                  clean builds,                                                  in both builds and to R15
+                                  SIGNOFF PASS
+R16    ``dre``       4298439     release 1.0.1, two   +5.4    0       +4.1 FF   0         0      21,347 own cells, 2,133
+                                  clean builds,                                                  hold buffers, 1.62% drop,
+                                  SIGNOFF PASS                                                   final layout byte-identical
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -87,6 +93,9 @@ Records:
 - ``r15-repeatable.rst``: why clean builds differed (the mirroring step)
   and two clean builds of one commit that give equal final layouts, with
   the top's leaves centred and its SRAMs on delay chains.
+- ``r16-release-1.0.1.rst``: release 1.0.1, two clean builds of 4298439 with
+  equal final layouts, hold at FF restored by swapping a launching register
+  to RVT, and ``make release`` passed end to end.
 
 RTL freeze
 ==========

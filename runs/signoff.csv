@@ -1,30 +1,30 @@
 name,figure,value
 dre,bench_output_pixels_per_clock,2.625
 dre,bench_tile_cycles,3629
-dre,cell_area_um2,3776.53
+dre,cell_area_um2,3815.54
 dre,core_area_um2,103459
 dre,die_area_um2,104934
 dre,excepted_endpoints,268
 dre,exceptions,25
-dre,hold_slack_ns,0.0023
+dre,hold_slack_ns,0.004099
 dre,max_delays_ns,10.941
 dre,period_ns,0.941
-dre,power_mw,194.447
-dre,setup_slack_ns,0.01394
+dre,power_mw,194.947
+dre,setup_slack_ns,0.005399
 dre,synth_cells,15398
 dre,timed_endpoints,42061
-dre,wire_length_um,492461
+dre,wire_length_um,494844
 dre_tile,bench_output_pixels_per_clock,2.625
 dre_tile,bench_tile_cycles,3629
-dre_tile,cell_area_um2,3347.77
+dre_tile,cell_area_um2,3348.06
 dre_tile,core_area_um2,5453.94
 dre_tile,die_area_um2,5784.61
 dre_tile,excepted_endpoints,0
 dre_tile,exceptions,1
-dre_tile,hold_slack_ns,0.00869
+dre_tile,hold_slack_ns,0.008368
 dre_tile,period_ns,0.941
-dre_tile,power_mw,9.18506
-dre_tile,setup_slack_ns,0.022391
+dre_tile,power_mw,9.18287
+dre_tile,setup_slack_ns,0.01766
 dre_tile,synth_cells,15606
 dre_tile,timed_endpoints,22670
-dre_tile,wire_length_um,151619
+dre_tile,wire_length_um,151707

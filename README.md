@@ -9,7 +9,7 @@ sixteen 256 x 128 SRAM banks, with the feeder, the output collector and a
 request/acknowledge register port at the top level (`dre`). It is built in
 ASAP7 for 941 ps (1.0625 GHz) at the SS corner.
 
-![Top level after routing (run R14)](runs/pictures/r14-top-route.png)
+![Top level after routing (run R16)](runs/pictures/r16-top-route.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -39,65 +39,76 @@ differs from 20e95f5 only in records, notes, `flow/signoff.sh`,
 `flow/views.mk` and the Makefile's `release` target, with the same RTL,
 constraints and flow stages.
 
-## Since release 1.0
+## Release 1.0.1
 
-A clean rebuild of release 1.0 did not give R14's layout. The cell
-mirroring step after the tile's clock tree flipped 8,585 cells in some
-builds and 8,586 in others at the same thread count, from byte-identical
-inputs, and its result follows the thread count of its session. It now
-runs in a session of its own with one thread after each place and clock
-tree stage (`flow/mirror.tcl`), and GDS and SPEF files are written
-without the time of writing. Two clean builds of commit 91cb602 (run R15,
-[runs/r15-repeatable.rst](runs/r15-repeatable.rst)) then gave
-byte-identical final netlists, DEF, SPEF and GDS at both levels, and
-`make checksums OTHER_BUILD=...` compares every stage output of two builds.
-The top's databases from routing on still differ in a few hundred bytes
-that no DEF shows.
+Release 1.0.1 is commit 4298439 (tag `release-1.0.1`). Run R16
+([runs/r16-release-1.0.1.rst](runs/r16-release-1.0.1.rst)) cloned it twice
+into folders of their own with empty `build/` folders and built both side
+by side: one ran `make release` end to end, the other built both levels to
+their views. The two gave byte-identical final netlists, DEF, SPEF and GDS
+at both levels, and a tile byte-identical at every stage
+(`make checksums OTHER_BUILD=...` compares every stage output of two
+builds). The top's databases from routing on still differ between the two
+builds in a few hundred bytes that no DEF shows; the difference repeats
+exactly with the build's CPU set.
 
-R15 also moves the top's widest clock leaves to the centre of their
-registers and hangs each SRAM on a delay chain of its own. The register
-clock slew fell to 27.9 ps at TT (59.8 ps in the other outcome of
-release 1.0, 37.0 ps in R14) and the SRAM leads to 40.9 to 66.8 ps at SS (two
-of 16 outside 60 +/- 15 ps). Hold at FF fell to +0.6 ps in the flow,
-below release 1.0's +2.3 ps, so R15 is not a release. Its tile passes sign-off; its top misses
-`electrical` by 0.8 ps of slew on one data pin (`u_bank_9.sram_wdata[103]`),
-so release 1.0.1 is not made and release 1.0 stands.
+- `dre_tile`: SIGNOFF PASS (27 checks); with the release bars SIGNOFF PASS (28 checks).
+- `dre`: SIGNOFF PASS (29 checks); with the release bars SIGNOFF PASS (30 checks).
 
-The BLOCKS register of release 1.1 is built at the function level only: its
-RTL and testbench changes are patches in `eco/blocks`, applied to a copy by
-`make eco-source`, and `signoff/dre_blocks.toml` judges the patched copy
-(`make test` runs its lock, design and bench checks). Its physical ECO is
-not written yet.
+`make release` ended with every step passed after 5 h 35 min, with the second build beside it.
+
+Since release 1.0, the cell mirroring step after each place and clock tree
+stage runs in a one-thread session of its own (`flow/mirror.tcl`), since its
+result followed the session's thread count, and GDS and SPEF files are
+written without the time of writing (R15,
+[runs/r15-repeatable.rst](runs/r15-repeatable.rst)). The top's widest clock
+leaves stand at the centre of their registers, and each SRAM hangs on a
+delay chain of its own: the register clock slew is 27.9 ps at TT (release
+1.0: 37.0 ps). The final stage's hold swap also slows the launching
+register of a path that has no logic to slow, and the ECO stage repairs
+slew with a 10% margin: hold at FF is +4.1 ps (release 1.0: +2.3 ps) and
+the worst data pin slew 297.5 ps against 320 ps.
+
+The BLOCKS register of release 1.1 is built as a functional ECO on the
+released top (`flow/eco`, `eco/blocks`, `signoff/dre_blocks.toml`):
+`make eco-source` applies the RTL and bench patches to a copy, `make
+eco-synth` synthesises the copy, `make eco-patch` writes the cells that the
+layout must gain (`flow/eco/cone_patch.py`), and `make eco-layout` applies
+them to `build/dre/final.odb` and writes the ECO's layout under
+`build/eco/dre/`. `make signoff` and `make release` run it and judge it. It
+is not released yet: its first run on release 1.0.1's database (R17) had not
+ended its sign-off when this was written.
 
 ## Targets and results
 
-The figures come from R14 at commit 6d0b206, from `signoff run` unless the
-row says otherwise. The RTL is frozen at commit 69d5690, with one change
-since (the tiles' scan chains in `rtl/dre.sv`, commit 1f1ffdc).
+The figures come from R16 at commit 4298439 (release 1.0.1), from `signoff
+run` unless the row says otherwise. The RTL is frozen at commit 69d5690,
+with one change since (the tiles' scan chains in `rtl/dre.sv`, commit
+1f1ffdc).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +22.4 ps; top +13.9 ps | R14 |
-| Hold at FF | met | tile +11.5 ps func, +8.7 ps shift; top +2.3 ps in both modes | R14 |
-| Tile clock tree | 200 ps insertion, 30 ps skew | 193.6 ps mean, 27.3 ps skew at SS | R14 |
-| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | tile registers 2.4 ps before the top registers' mean at SS; top registers spread 59.2 ps at SS (aim 60); SRAMs 71.6 ps early on average, from 53.9 to 123.4 ps (aim 60 +/- 15 ps, 3 of 16 outside, not met) | R14, own clock report |
-| Clock slew at TT | at most 60 ps | tile 22.1 ps; top 37.0 ps | R14 |
-| Registers on port paths | within 5% of the period of the mean arrival | tile 13.9 ps at SS; top passes sign-off's port skew check | R14 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 1.61% VDD, 1.45% VSS | R14 |
-| DRC, LVS | no error class beyond a stock block's | tile and top pass (36 of 70 and 221 of 1,104 windows drawn); LVS traced pins pass at both levels | R14 |
-| Outline | tile at most 5,850 um2, top at most 106,000 um2 | 5,784.6 um2; 104,934 um2 | R14 |
-| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R14 |
-| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R14 |
-| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R14 |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 90.0%; top 100% and 100% | R14 |
-| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 61.8% final; 93.15 x 62.10 um | R01, R14 |
-| Power on the bench's workload | reported | tile 9.19 mW at TT; top 194.4 mW, 178.1 mW of it in tiles and SRAMs (estimate, the SRAM's power is its Liberty's) | R14 |
-| SLVT share | at most 28% | tile 1.3%; whole design 1.2% | R14, own Vt report |
-| Placed cells | about 204,000 | 187,504 (8 x 20,817 tile cells and 20,968 top cells) | R14 |
-| Register-file read slack | reported per corner | +337.4 ps SS, +503.8 ps TT, +602.4 ps FF; hold +33.5 ps FF | R14, own report |
-| Flat timing | confirms each level's own | passes in both modes: setup +11.9 ps at SS, hold +2.3 ps at FF | R14, own report |
-| Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R14 |
-| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R14 |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +17.7 ps; top +5.4 ps | R16 |
+| Hold at FF | met | tile +8.4 ps (shift mode, the worst); top +4.1 ps | R16 |
+| Tile clock tree | 200 ps insertion, 30 ps skew | 193.4 ps mean, 26.6 ps skew at SS | R16, own clock report |
+| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | tile registers 0.9 ps after the top registers' mean at SS; top registers spread 63.1 ps at SS (aim 60, not met); SRAMs 54.5 ps early on average, from 40.9 to 66.9 ps (aim 60 +/- 15 ps, 2 of 16 outside, not met) | R16, own clock report |
+| Clock slew at TT | at most 60 ps | tile 23.0 ps; top 27.9 ps | R16 |
+| Registers on port paths | within 5% of the period of the mean arrival | top 22.2 ps at SS (own report), passes sign-off's port skew check at both levels | R16 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 1.62% VDD, 1.44% VSS | R16 |
+| DRC, LVS | no error class beyond a stock block's | tile and top pass; LVS traced pins pass at both levels | R16 |
+| Outline | tile at most 5,850 um2, top at most 106,000 um2 | 5,784.6 um2; 104,934 um2 | R16 |
+| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R16 |
+| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R16 |
+| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R16 |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 85.0%; top 100% and 100% | R16 |
+| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 61.8% final; 93.15 x 62.10 um | R01, R16 |
+| Power on the bench's workload | reported | tile 9.18 mW at TT; top 194.95 mW (the SRAM's power is its Liberty's, an estimate) | R16 |
+| SLVT share | at most 28% | tile 1.3%; top 0.5%; whole design 1.2% | R16, own Vt report |
+| Placed cells | about 204,000 | 187,915 (8 x 20,821 tile cells and 21,347 top cells) | R16 |
+| Register-file read slack | reported per corner | +342.0 ps SS, +508.5 ps TT, +605.6 ps FF; hold +33.9 ps FF | R16, own report |
+| Flat timing | confirms each level's own | passes: setup +5.4 ps at SS; hold at FF +13.7 ps on the worst top path it reports, +24.5 ps inside the tiles | R16, own report |
+| Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R16 |
+| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R16 |
 | Bank read | at most 5 cycles | 3 cycles on every read, checked by `tb/bank_reads.sh` (CI) | R09 |
 
 ## Tools
@@ -159,8 +170,9 @@ On this machine's 15 cores, `make release` took 4 h 34 min alone (R14):
 the tile to its views 63 min, the top to its final database 1 h 52 min,
 the recorded sign-off with the own checks 48 min and the release runs
 51 min, so `make signoff` takes about 3 h 45 min. With a second build
-beside it (R15), the tile took 61 min and the top 2 h 44 min, 50 min of it
-in a second ECO routing session after DRT-1231.
+beside it (R15, R16), the tile took about 60 min and the top 2 h 35 to
+2 h 44 min, about 50 min of it in a second ECO routing session after
+DRT-1231; R16's recorded sign-off with the own checks took 67 min.
 
 ## Hand-off views
 
@@ -174,7 +186,7 @@ integration-doc` writes from the views and the sign-off results. The
 figures that rest on the SRAM's typical-only Liberty and abstract (its
 timing, its power of 3.5 mW, its empty layout cell) are estimates.
 
-The views of release 1.0 are these files under `build/`:
+The views of release 1.0.1 are these files under `build/`:
 
 | View | Tile | Top |
 |---|---|---|
@@ -194,6 +206,6 @@ The kit has one set of extraction rules, so one SPEF serves every corner.
 
 A miss that the sign-off does not pass stands in `signoff/pending`, one
 row for each, with its figure and its cause. The file is empty at release
-1.0. The own checks that `signoff` does not make are listed above with
+1.0.1. The own checks that `signoff` does not make are listed above with
 their results, and their reports in `runs/reports/` name the database they
 read.
