@@ -358,19 +358,19 @@ Summary
 -------
 
 ===============================  ==================  ====================  ========================
-Figure                           Plan                As built (R15)        Limit, target or need
+Figure                           Plan                As built (R16)        Limit, target or need
 ===============================  ==================  ====================  ========================
 Register-file flops              2,304               2,304
 Tile flops                       about 3,700         4,390
 Tile cells                       about 24,000        20,821
 Tile outline                     96 x 64 um at 52%   93.15 x 62.10 um      2:3 rectangle
-Top cells of its own             not planned         21,329
+Top cells of its own             not planned         21,347
 Top outline                      465 x 235 um        453.49 x 231.39 um
 Tile cycles per block            about 3,620         3,629                 at most 4,300
 Output pixels per clock          2.63 (2.5 at 48)    2.625                 at least 2.5
 Credits per tile                 8                   8                     3 for a 5-cycle loop
 Bank read                        3 cycles            3 cycles              at most 5 cycles
-Placed cells, whole block        about 204,000       187,897               nearest 204,000
+Placed cells, whole block        about 204,000       187,915               nearest 204,000
 ===============================  ==================  ====================  ========================
 
 Block width
@@ -378,6 +378,6 @@ Block width
 
 The estimate of 204,000 cells counts cells as placed, with hold buffers, the clock tree and repair included (DR-7). ``BLOCK_WIDTH`` is set after the first synthesis and the first placement to 48, 56 or 64, whichever brings the placed total of eight tiles and the top nearest 204,000. At 48 a bank holds 192 words and the register file 1,728 flops, and at 56 they are 224 words and 2,016 flops.
 
-``BLOCK_WIDTH`` is 64, the top of its range. The first placement gave 130,787 cells at 48, 137,595 at 56 and 145,715 at 64 (R02), so no width reaches 204,000, and the plan's cell estimate was high. As built (run R15), a tile holds 20,821 cells, 4,390 of them flops, on a 93.15 x 62.10 um outline, so the planned 96 x 64 um tile was not needed. The top holds 21,329 cells of its own, among them 2,132 hold buffers and 2,102 clock tree cells, on a 453.49 x 231.39 um outline. The placed total of eight tiles and the top is 187,897 cells, without tap and end-cap cells.
+``BLOCK_WIDTH`` is 64, the top of its range. The first placement gave 130,787 cells at 48, 137,595 at 56 and 145,715 at 64 (R02), so no width reaches 204,000, and the plan's cell estimate was high. As built (run R16, release 1.0.1), a tile holds 20,821 cells, 4,390 of them flops, on a 93.15 x 62.10 um outline, so the planned 96 x 64 um tile was not needed. The top holds 21,347 cells of its own, among them 2,133 hold buffers and 2,102 clock tree cells, on a 453.49 x 231.39 um outline. The placed total of eight tiles and the top is 187,915 cells, without tap and end-cap cells.
 
 The measured figures (cell counts, flops per unit, tile cycles, output rate, timing, IR drop) are in the run records, ``runs/`` in this repository.
