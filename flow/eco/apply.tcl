@@ -383,6 +383,46 @@ foreach inst $new_insts {
 }
 puts "eco: $retapped new pins moved to a nearer point of a released buffer tree"
 
+# A released net is dont_touch in the repair, so new pins more than 20 um
+# from its driver hang on a buffer of their own beside the driver: the wire
+# to them is then a new net that the repair may buffer. In the first run on
+# release 1.0.1 the count's reset gates hung on rst_regs_n's own output,
+# 100 um away, and that net reached 457 ps of slew at SS.
+set tap_buffers {}
+set far [dict create]
+foreach inst $new_insts {
+  lassign [centre_of $inst] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net isSpecial] || [string match eco_net_* [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+    set at [driver_centre $net]
+    if {$at eq {}} continue
+    if {abs([lindex $at 0] - $x) + abs([lindex $at 1] - $y) <= 20 * $dbu} continue
+    dict lappend far [$net getName] $iterm
+  }
+}
+dict for {name iterms} $far {
+  set net [$block findNet $name]
+  set k [llength $tap_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "eco_tap_buffer_$k"]
+  set tap [odb::dbNet_create $block "eco_net_tap_$k"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  lassign [driver_centre $net] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set lost_pins $name 1
+  lappend tap_buffers $buffer
+  lappend new_insts $buffer
+  dict incr added_kinds BUFx2_ASAP7_75t_L
+}
+puts "eco: [llength $tap_buffers] released nets feed their far new pins through a buffer of their own"
+
 # ---------------------------------------------------------------------------
 # clock and scan: each new register joins its anchor's clock leaf and scan
 # enable, and each group of new registers is spliced into the scan chain at
@@ -497,7 +537,7 @@ puts "eco: $moved repair cells moved off macros"
 lock_released
 set window 4
 while 1 {
-  incr fillers_taken [free_room [concat $repair_insts $scan_insts] [expr {$window * $dbu}] [expr {$window * 135}]]
+  incr fillers_taken [free_room [concat $repair_insts $scan_insts $tap_buffers] [expr {$window * $dbu}] [expr {$window * 135}]]
   if {![catch {detailed_placement} message]} break
   if {$window >= 32} { error "eco: the repair's cells found no legal place: $message" }
   puts "eco: legalising failed with fillers out to $window um, trying [expr {2 * $window}] um"
@@ -563,6 +603,6 @@ foreach name {results added_kinds removed_kinds removed spliced fillers_taken re
 }
 puts $state [list set new_names [dict keys $new_names]]
 puts $state [list set counts [dict create gates [llength $patch_cells] registers [llength $patch_registers] \
-  scan_buffers [llength $scan_insts] repair [llength $repair_insts] nets_routed [dict size $touched]]]
+  scan_buffers [llength $scan_insts] tap_buffers [llength $tap_buffers] repair [llength $repair_insts] nets_routed [dict size $touched]]]
 close $state
 puts "eco: placed and routed globally in [expr {[clock seconds] - $stage_start}] s"

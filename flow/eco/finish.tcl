@@ -35,6 +35,10 @@ if {![file exists $tile_gds]} { error "eco: no tile layout at $tile_gds" }
 set ::env(GDS_ALLOW_EMPTY) {fakeram_256x128}
 stream_gds dre [list $platform/lef/fakeram_256x128.lef [file normalize $::env(TOP_TILE_LEF)]] [list $tile_gds]
 extract_final
+# propagated clocks, as the top's own final stage times them; without this
+# the first run reported hold on ideal clocks (-24.3 ps at FF, where the
+# propagated clocks give +4.1 ps)
+set ::clock_tree_built 1
 top_read_sdc $::env(TOP_SDC)
 
 # ---------------------------------------------------------------------------
@@ -54,7 +58,8 @@ foreach inst [$block getInsts] {
 }
 lappend results "cells_added [llength $new_names]" \
   "gates_added [dict get $counts gates]" "registers_added [dict get $counts registers]" \
-  "scan_buffers_added [dict get $counts scan_buffers]" "repair_cells_added [dict get $counts repair]" \
+  "scan_buffers_added [dict get $counts scan_buffers]" "tap_buffers_added [dict get $counts tap_buffers]" \
+  "repair_cells_added [dict get $counts repair]" \
   "cells_removed [llength $removed]" "pins_moved_to_nearer_taps $retapped" \
   "fillers_taken_out $fillers_taken" "nets_routed [dict get $counts nets_routed]" \
   [format "new_cells_x_um %.1f %.1f" [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] \
