@@ -93,6 +93,9 @@ Records:
 - ``r15-repeatable.rst``: why clean builds differed (the mirroring step)
   and two clean builds of one commit that give equal final layouts, with
   the top's leaves centred and its SRAMs on delay chains.
+- ``r17-blocks-eco.rst``: the BLOCKS register applied to release 1.0.1's
+  top as a layout ECO, where its logic stands and why, and the first run's
+  figures; not signed off.
 - ``r16-release-1.0.1.rst``: release 1.0.1, two clean builds of 4298439 with
   equal final layouts, hold at FF restored by swapping a launching register
   to RVT, and ``make release`` passed end to end.

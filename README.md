@@ -76,8 +76,12 @@ eco-synth` synthesises the copy, `make eco-patch` writes the cells that the
 layout must gain (`flow/eco/cone_patch.py`), and `make eco-layout` applies
 them to `build/dre/final.odb` and writes the ECO's layout under
 `build/eco/dre/`. `make signoff` and `make release` run it and judge it. It
-is not released yet: its first run on release 1.0.1's database (R17) had not
-ended its sign-off when this was written.
+is not released or signed off yet. Its first run on release 1.0.1's
+database (R17, [runs/r17-blocks-eco.rst](runs/r17-blocks-eco.rst)) added
+202 cells and removed 47 without moving a released cell, and kept the
+top's setup (+5.9 ps at SS) and hold (+4.1 ps at FF), but left a released
+reset net at 457 ps of slew against 320 ps; the fix is in the flow, and
+its sign-off has not run.
 
 ## Targets and results
 
