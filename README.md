@@ -135,7 +135,7 @@ through global placement with its constraint and supply checks, the
 floorplan and scan check of `tests/check_floorplan.tcl` (also on three
 damaged databases, where it must fail), the scan shift and four-state reset
 simulations (each also on a bad input, where it must fail), and `signoff
-run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also on a late capture, where it must fail). It ends with the line `N passed, N failed`.
+run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also on a late capture, where it must fail). For the ECO level it applies the patches (`make eco-source`), runs the counter's own bench through its wrap (`make eco-count-bench`), `signoff run --only lock,design,bench` on `signoff/dre_blocks.toml`, and `tests/eco_patch.sh`, which runs the cone patch generator on a netlist pair of its own and on a bad input, where it must stop. It ends with the line `N passed, N failed`.
 
     make signoff
 
@@ -144,7 +144,9 @@ run --record` at `dre_tile` and then at `dre` (the top's levels check reads
 the tile's report), and beside it the scan shift simulation through every
 chain of both final netlists, the four-state reset simulation on the final
 netlists, the own reports (`reports-layout`, `reports-timing`,
-`reports-flat`) into `runs/reports/`, and the views with their check;
+`reports-flat`) into `runs/reports/`, and the views with their check; then
+`signoff run --record` on the ECO level (`signoff/dre_blocks.toml`) and the
+same own checks on its layout, the reports into `runs/reports/dre_blocks/`;
 `doc/integration.rst` is written last, from the sign-off reports, and names
 the commit checked out (`INTEGRATION_RUN` names the run). A
 sign-off step passes only on SIGNOFF PASS; the script lists every step
@@ -154,7 +156,7 @@ that failed and exits with 1 if any did. `SIGNOFF_RECORD=0` leaves
     make release
 
 does all of `make signoff` and then, if every step passed, `signoff run
---release` at `dre_tile` and at `dre`, each in its own folder under
+--release` at `dre_tile`, `dre` and the ECO level, each in its own folder under
 `build/signoff/release/`. The own reports' test scripts,
 `tests/check_reports.sh`, `tests/check_timing_reports.sh` and
 `tests/check_flat_timing.sh`, run each report on the final databases and on
