@@ -7,8 +7,8 @@ R17 applies the BLOCKS register of release 1.1 to release 1.0.1's top
 ``build/`` held a copy of E's build folder, running ``make eco-layout`` on
 CPUs 9 to 14. Nothing of the released top was rebuilt: every stage stamp
 of E's build matched. R17 is not signed off: its ``signoff run
-signoff/dre_blocks.toml`` has not run yet, and a second run with two fixes
-was started at 20:51 (see the end).
+signoff/dre_blocks.toml`` has run only its ``frozen`` check, on the
+second run, which carries two fixes (see Second run).
 
 The flow
 ========
@@ -112,10 +112,33 @@ buffers magenta: the read select at the north-west corner, the count in
 the spine channel at x 125 um, the transfer register at the east end, and
 the buffers of the pulse's wire in the channels between the SRAMs.
 
+Second run
+==========
+
+Commit 8bbe91b, the same clone and build copy, started at 20:51 and ended
+at 21:47 (``make eco-layout`` exit 0):
+
+- 10 released nets feed their far new pins through a tap buffer of their
+  own; the repair then buffered 18 nets (73 buffers). Cells added 213: 106
+  gates, 17 registers, 2 scan buffers, 10 tap buffers and 78 repair cells.
+  Cells removed 47, the same as the first run. 309 nets routed, 0 router
+  violations after 2,782 s.
+- The finish session's timing, now on propagated clocks and the final
+  extraction: setup +5.9 ps at SS, hold +4.1 ps at FF, the released top's
+  figures; the worst paths through the new cells have 509.8 ps of setup at
+  SS and 24.1 ps of hold at FF. The slew, capacitance and fanout report
+  lists no violation.
+- ``signoff run signoff/dre_blocks.toml --only frozen`` (SIGNOFF FAIL, as
+  expected without exceptions): ports, pins, pin order and outline
+  unchanged; placement fails on the 47 removed cells alone; no released
+  cell moved or resized. Figures: cells_added 213, cells_removed 47,
+  cells_resized 0, cells_moved 0, nets_rerouted 595 (the router also
+  reroutes neighbours of the 309 nets it was given).
+
 Still open for release 1.1
 ==========================
 
-- The second run, then ``signoff run signoff/dre_blocks.toml`` with the
+- ``signoff run signoff/dre_blocks.toml`` in full, with the
   ``[frozen]`` exceptions (the removed cells, named from the run's report)
   and goal bounds on ``cells_added``, ``cells_removed`` and
   ``nets_rerouted``; equivalence against the patched synthesis.

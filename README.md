@@ -80,8 +80,11 @@ is not released or signed off yet. Its first run on release 1.0.1's
 database (R17, [runs/r17-blocks-eco.rst](runs/r17-blocks-eco.rst)) added
 202 cells and removed 47 without moving a released cell, and kept the
 top's setup (+5.9 ps at SS) and hold (+4.1 ps at FF), but left a released
-reset net at 457 ps of slew against 320 ps; the fix is in the flow, and
-its sign-off has not run.
+reset net at 457 ps of slew against 320 ps. The second run, with that
+fixed, added 213 cells, left no slew or capacitance violation and kept the
+same setup and hold; of the sign-off only its `frozen` check has run,
+which fails on the 47 removed cells alone until they are listed as
+exceptions.
 
 ## Targets and results
 
