@@ -147,11 +147,13 @@ include flow/eco.mk
 checksums:
 	python3 flow/stage_checksums.py build $(OTHER_BUILD)
 
-# Both levels to GDS, the sign-off command at each and the own checks
+# Both levels and the ECO level to GDS, each judged by the sign-off command
+# and the own checks as soon as it is built (flow/signoff.sh builds them)
 .PHONY: signoff release
-signoff: tile-views top-final eco-layout
+signoff:
 	THREADS=$(THREADS) bash flow/signoff.sh
 
-# make signoff, then signoff run --release at both levels and the ECO level
-release: tile-views top-final eco-layout
+# the same with signoff run --release at each level, against the figures
+# recorded in runs/signoff.csv
+release:
 	RELEASE=1 THREADS=$(THREADS) bash flow/signoff.sh

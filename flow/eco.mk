@@ -101,6 +101,14 @@ eco-reports-layout: $(KIT_LIBS)
 	  $(REPORT_OPENROAD) -log $(ECO_LAYOUT)/logs/report_hold_buffers.log flow/reports/hold_buffers.tcl || status=1; \
 	exit $$status
 
+# the clock report of the ECO's top: the released tree with the new registers
+.PHONY: eco-reports-timing
+eco-reports-timing:
+	$(MAKE) --no-print-directory reports-timing-top TOP_REPORT_DB=$(ECO_LAYOUT)/final.odb \
+	  TOP_REPORT_SPEF=$(ECO_LAYOUT)/final.spef REPORT_DIR=$(ECO_BUILD)/reports REPORT_WORK=$(ECO_BUILD)/report_work
+	@mkdir -p $(ECO_REPORTS)
+	cp $(ECO_BUILD)/reports/dre/clock.txt $(ECO_REPORTS)/clock.txt
+
 # flat timing of the ECO's top with the released tile
 .PHONY: eco-reports-flat
 eco-reports-flat:

@@ -1,110 +1,147 @@
 #!/bin/bash
-# Sign-off of both levels, the ECO level and the own checks
+# Builds and sign-off of the tile, the top and the ECO level, with the own checks
 #
-# The sign-off command runs at each level, the tile first, since the top's
-# levels check reads the tile's report, and then at the ECO level, the
-# released top with the BLOCKS register (flow/eco). The own checks read the
-# same final databases and write only their own reports, so they run beside
-# it; the integration notes, which read the sign-off reports, are written
-# after it.
-# SIGNOFF_RECORD=1 (the default) writes the figures to runs/signoff.csv.
-# RELEASE=1 adds a run with the release bars at each level, each in its own
-# folder, once the recorded runs have passed.
+# The builds run one after another: the tile to its views, the top to its
+# final database, then the ECO level, the released top with the BLOCKS
+# register (flow/eco). Each level's sign-off run and own checks start as
+# soon as its build is done and run beside the next build, on CPUs 8 to 14
+# (SIDE_CPUS), since the top's and the ECO's OpenROAD sessions hold CPUs 0
+# to 7. The last level's run and checks take every core. The top's and the
+# ECO level's levels check reads the tile's report in build/signoff/dre_tile,
+# so they start after the tile's run. The integration notes, which read the
+# sign-off reports, are written last.
+#
+# make signoff: signoff run --record at each level. SIGNOFF_RECORD=0 leaves
+# runs/signoff.csv as it is. The recorded runs take turns on a lock, since
+# each one rewrites that file.
+# make release (RELEASE=1): signoff run --release at each level instead,
+# judged against the figures that runs/signoff.csv holds.
+# Every run writes build/signoff/LEVEL, and its output build/signoff/LEVEL.log.
+# Both levels' views write the tile's hand-off views too, so they take turns.
 
 set -u
 cd "$(dirname "$0")/.."
 jobs=${THREADS:-8}
+side_cpus=${SIDE_CPUS:-8-14}
 status=build/signoff/steps.txt
 flags=()
-if [[ ${SIGNOFF_RECORD:-1} == 1 ]]; then
+lock=()
+if [[ ${RELEASE:-0} == 1 ]]; then
+  flags+=(--release)
+elif [[ ${SIGNOFF_RECORD:-1} == 1 ]]; then
   flags+=(--record)
+  lock=(flock build/signoff/record.lock)
 fi
 mkdir -p build/signoff
 : > "$status"
+start=$SECONDS
 
-# run one step and keep going, so that every report is written
+# run one step; its result goes to the status file and its return value
 step() {
   local name=$1
   shift
-  local start=$SECONDS
-  echo "signoff: $name ..."
+  local begin=$SECONDS
+  echo "signoff: $name ... (at $((begin - start)) s)"
   if "$@"; then
-    echo "signoff: $name done ($((SECONDS - start)) s)"
-    echo "$name passed $((SECONDS - start))" >> "$status"
-  else
-    echo "signoff: $name FAILED ($((SECONDS - start)) s)"
-    echo "$name FAILED $((SECONDS - start))" >> "$status"
+    echo "signoff: $name done ($((SECONDS - begin)) s)"
+    echo "$name passed $((SECONDS - begin))" >> "$status"
+    return 0
   fi
+  echo "signoff: $name FAILED ($((SECONDS - begin)) s)"
+  echo "$name FAILED $((SECONDS - begin))" >> "$status"
+  return 1
 }
 
 # one signoff run, which passes only with the verdict SIGNOFF PASS; its
-# output stands in build/signoff/LABEL.log beside the emptied folder OUT
+# output stands in build/signoff/LEVEL.log beside the emptied folder
 judge() {
-  local label=$1 out=$2
-  shift 2
+  local level=$1 config=$2
   set -o pipefail
-  signoff run "$@" --out "$out" 2>&1 | tee "build/signoff/$label.log" || return 1
-  tail -n 1 "build/signoff/$label.log" | grep -q '^SIGNOFF PASS'
+  "${lock[@]}" signoff run "$config" --out "build/signoff/$level" -j "$jobs" "${flags[@]}" \
+    > "build/signoff/$level.log" 2>&1 || { tail -n 3 "build/signoff/$level.log"; return 1; }
+  tail -n 1 "build/signoff/$level.log"
+  tail -n 1 "build/signoff/$level.log" | grep -q '^SIGNOFF PASS'
 }
 
-signoff_runs() {
-  step signoff_tile judge dre_tile build/signoff/dre_tile signoff/dre_tile.toml -j "$jobs" "${flags[@]}"
-  step signoff_top judge dre build/signoff/dre signoff/dre.toml -j "$jobs" "${flags[@]}"
-  step signoff_eco judge dre_blocks build/signoff/dre_blocks signoff/dre_blocks.toml -j "$jobs" "${flags[@]}"
+# beside a build, on the cores that it leaves free: pins the calling
+# subshell, whose children inherit the set
+side() {
+  taskset -cp "$side_cpus" "$BASHPID" > /dev/null
 }
 
-# the sign-off command in the background, its output in a log of its own
-signoff_runs > build/signoff/signoff_runs.log 2>&1 &
-runs=$!
+# the list of failed steps, and the exit status
+finish() {
+  local failed
+  failed=$(awk '$2 == "FAILED" {print $1}' "$status" | tr '\n' ' ')
+  echo "signoff: $(awk '$2 == "passed"' "$status" | wc -l) steps passed in $((SECONDS - start)) s"
+  if [[ -n $failed ]]; then
+    echo "signoff: failed: $failed"
+    exit 1
+  fi
+  echo "signoff: every step passed"
+  exit 0
+}
 
-# own checks on the final databases and netlists
-step scan_tile tests/scan_shift.sh dre_tile build/dre_tile/final.odb
-step scan_top tests/scan_shift.sh dre build/dre/final.odb
-step reset_x env NETLIST="build/dre/final.v build/dre_tile/final.v" tests/reset_x.sh
-step reports_layout make reports-layout
-step reports_timing make reports-timing
-step reports_flat make reports-flat
-step views make views
-step check_views tests/check_views.sh
+# a build that everything after it needs: stop when it fails
+build() {
+  if ! step "$@"; then
+    echo "signoff: waiting for the steps already started"
+    wait
+    finish
+  fi
+}
 
-# the same own checks on the ECO level's layout (flow/eco), whose tile is
-# the released one
-step scan_eco env SCAN_BUILD=build/tests/scan_shift_eco tests/scan_shift.sh dre build/eco/dre/final.odb
-step reset_x_eco env NETLIST="build/eco/dre/final.v build/dre_tile/final.v" tests/reset_x.sh
-step eco_reports_layout make eco-reports-layout
-step eco_reports_flat make eco-reports-flat
-step eco_views make eco-views
-step eco_check_views make eco-check-views
+lanes=()
 
-wait "$runs"
-echo "signoff: output of the sign-off runs (build/signoff/signoff_runs.log), verdicts:"
-grep -E '^signoff: |^SIGNOFF ' build/signoff/signoff_runs.log
+# the tile
+build tile_build make --no-print-directory tile-views
+( side; step signoff_tile judge dre_tile signoff/dre_tile.toml ) &
+tile_run=$!
+( side; step scan_tile tests/scan_shift.sh dre_tile build/dre_tile/final.odb ) &
+lanes+=($!)
+
+# the top, and its run once the tile's has written its report
+build top_build make --no-print-directory top-final
+wait "$tile_run"
+( side; step signoff_top judge dre signoff/dre.toml ) &
+lanes+=($!)
+(
+  side
+  step scan_top tests/scan_shift.sh dre build/dre/final.odb
+  step reset_x env NETLIST="build/dre/final.v build/dre_tile/final.v" tests/reset_x.sh
+  step reports_layout make --no-print-directory reports-layout
+  step reports_timing make --no-print-directory reports-timing
+  step reports_flat make --no-print-directory reports-flat
+  step views flock build/signoff/views.lock make --no-print-directory views
+  step check_views tests/check_views.sh
+) &
+lanes+=($!)
+
+# the ECO level on the released top: its patched synthesis, the patch and
+# the layout, then its run and the same own checks, whose tile is the
+# released one
+build eco_build make --no-print-directory eco-layout
+( step signoff_eco judge dre_blocks signoff/dre_blocks.toml ) &
+lanes+=($!)
+(
+  step eco_frozen_except python3 flow/eco/frozen_except.py build/eco/dre/reports/eco.txt --check signoff/dre_blocks.toml
+  step scan_eco env SCAN_BUILD=build/tests/scan_shift_eco tests/scan_shift.sh dre build/eco/dre/final.odb
+  step reset_x_eco env NETLIST="build/eco/dre/final.v build/dre_tile/final.v" RESET_X_BUILD=build/tests/reset_x_eco \
+    tests/reset_x.sh
+  step eco_reports_layout make --no-print-directory eco-reports-layout
+  step eco_reports_timing make --no-print-directory eco-reports-timing
+  step eco_reports_flat make --no-print-directory eco-reports-flat
+  step eco_views flock build/signoff/views.lock make --no-print-directory eco-views
+  step eco_check_views make --no-print-directory eco-check-views
+) &
+lanes+=($!)
+
+wait "${lanes[@]}"
+echo "signoff: verdicts"
+for level in dre_tile dre dre_blocks; do
+  echo "  $level: $(tail -n 1 "build/signoff/$level.log" 2>/dev/null || echo 'no log')"
+done
 
 # the integration notes read the sign-off reports, so they come after them
-step integration_doc make integration-doc
-
-# the release bars, once both recorded runs have passed; the top's levels
-# check reads the tile's report in build/signoff/dre_tile
-if [[ ${RELEASE:-0} == 1 ]]; then
-  if grep -q FAILED "$status"; then
-    echo "signoff: release runs not started, a step failed"
-    echo "release FAILED 0" >> "$status"
-  else
-    # side by side: the top's run reads the recorded tile report, not this one
-    mkdir -p build/signoff/release
-    step release_tile judge release_dre_tile build/signoff/release/dre_tile signoff/dre_tile.toml -j "$jobs" --release \
-      > build/signoff/release_tile_step.log 2>&1 &
-    release_tile=$!
-    step release_top judge release_dre build/signoff/release/dre signoff/dre.toml -j "$jobs" --release
-    step release_eco judge release_dre_blocks build/signoff/release/dre_blocks signoff/dre_blocks.toml -j "$jobs" --release
-    wait "$release_tile"
-    cat build/signoff/release_tile_step.log
-  fi
-fi
-
-failed=$(awk '$2 == "FAILED" {print $1}' "$status" | tr '\n' ' ')
-if [[ -n $failed ]]; then
-  echo "signoff: failed: $failed"
-  exit 1
-fi
-echo "signoff: every step passed"
+step integration_doc make --no-print-directory integration-doc
+finish

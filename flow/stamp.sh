@@ -7,7 +7,7 @@ shift
 
 # list the checksums of every input and of STAMP_VARS
 mkdir -p "$(dirname "$stamp")"
-new="$stamp.new"
+new="$stamp.new.$$"
 {
   for input in "$@"; do
     if [ ! -f "$input" ]; then

@@ -77,23 +77,29 @@ views: $(VIEWS_TOP_OUT)/dre.lef $(VIEWS_TOP_OUT)/dre.gds $(VIEWS_TILE_OUT)/dre_t
 	@grep '^Optimism' $(VIEWS_REPORT)
 
 # Tables of the integration notes, from the views, the reports and the
-# sign-off results of the runs named here
+# sign-off results of the runs named here. From release 1.1 the top that
+# the notes describe is the ECO level (flow/eco.mk): its views, reports and
+# sign-off; the tile is the released one.
 # the run and the commit that the notes name; by default the commit checked
-# out, which built the databases when make signoff ran in a clean checkout
-INTEGRATION_RUN ?= R14
+# out, which built the databases when make signoff or make release ran in a
+# clean checkout
+INTEGRATION_RUN ?= R19
 INTEGRATION_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 INTEGRATION_TOP_RUN ?= $(INTEGRATION_RUN)
 INTEGRATION_TOP_COMMIT ?= $(INTEGRATION_COMMIT)
 INTEGRATION_TILE_RUN ?= $(INTEGRATION_RUN)
 INTEGRATION_TILE_COMMIT ?= $(INTEGRATION_COMMIT)
-INTEGRATION_TOP_SIGNOFF ?= build/signoff/dre/report.json
+INTEGRATION_TOP_VIEWS ?= build/eco/dre/views
+INTEGRATION_TOP_REPORTS ?= runs/reports/dre_blocks
+INTEGRATION_TOP_SIGNOFF ?= build/signoff/dre_blocks/report.json
 INTEGRATION_TILE_SIGNOFF ?= build/signoff/dre_tile/report.json
 
 .PHONY: integration-doc
 integration-doc:
 	python3 flow/integration_tables.py --doc doc/integration.rst \
-	  --top-views $(VIEWS_TOP_OUT) --tile-lef $(VIEWS_TILE_LIBS)/dre_tile.lef --views-report $(VIEWS_REPORT) \
-	  --floorplan runs/reports/dre/floorplan.txt --top-clock runs/reports/dre/clock.txt \
+	  --top-views $(INTEGRATION_TOP_VIEWS) --tile-lef $(VIEWS_TILE_LIBS)/dre_tile.lef \
+	  --views-report $(INTEGRATION_TOP_REPORTS)/views.txt \
+	  --floorplan $(INTEGRATION_TOP_REPORTS)/floorplan.txt --top-clock $(INTEGRATION_TOP_REPORTS)/clock.txt \
 	  --tile-clock runs/reports/dre_tile/clock.txt \
 	  --top-signoff $(INTEGRATION_TOP_SIGNOFF) --tile-signoff $(INTEGRATION_TILE_SIGNOFF) \
 	  --top-run $(INTEGRATION_TOP_RUN) --top-commit $(INTEGRATION_TOP_COMMIT) \

@@ -138,29 +138,36 @@ through global placement with its constraint and supply checks, the
 floorplan and scan check of `tests/check_floorplan.tcl` (also on three
 damaged databases, where it must fail), the scan shift and four-state reset
 simulations (each also on a bad input, where it must fail), and `signoff
-run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also on a late capture, where it must fail). For the ECO level it applies the patches (`make eco-source`), runs the counter's own bench through its wrap (`make eco-count-bench`), `signoff run --only lock,design,bench` on `signoff/dre_blocks.toml`, and `tests/eco_patch.sh`, which runs the cone patch generator on a netlist pair of its own and on a bad input, where it must stop. It ends with the line `N passed, N failed`.
+run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also on a late capture, where it must fail). For the ECO level it applies the patches (`make eco-source`), runs the counter's own bench through its wrap (`make eco-count-bench`), `signoff run --only lock,design,bench` on `signoff/dre_blocks.toml`, and `tests/eco_patch.sh`, which runs the cone patch generator on a netlist pair of its own and on a bad input, where it must stop. It also checks the `[frozen]` exceptions of `signoff/dre_blocks.toml` against an ECO report that removes the same cells, and against two bad reports, where the check must fail. It ends with the line `N passed, N failed`.
 
     make signoff
 
-builds both levels to GDS and runs `flow/signoff.sh`: the full `signoff
-run --record` at `dre_tile` and then at `dre` (the top's levels check reads
-the tile's report), and beside it the scan shift simulation through every
-chain of both final netlists, the four-state reset simulation on the final
-netlists, the own reports (`reports-layout`, `reports-timing`,
-`reports-flat`) into `runs/reports/`, and the views with their check; then
-`signoff run --record` on the ECO level (`signoff/dre_blocks.toml`) and the
-same own checks on its layout, the reports into `runs/reports/dre_blocks/`;
-`doc/integration.rst` is written last, from the sign-off reports, and names
-the commit checked out (`INTEGRATION_RUN` names the run). A
-sign-off step passes only on SIGNOFF PASS; the script lists every step
-that failed and exits with 1 if any did. `SIGNOFF_RECORD=0` leaves
-`runs/signoff.csv` as it is.
+builds both levels and the ECO level to GDS and judges each as soon as it
+is built (`flow/signoff.sh`): the tile to its views, then `signoff run
+--record` at `dre_tile` and the scan shift through its chains beside the
+top's build; the top to its final database, then `signoff run --record` at
+`dre` (its levels check reads the tile's report) beside the ECO level's
+build, with the top's own checks: the scan shift through every chain, the
+four-state reset simulation on the final netlists, the own reports
+(`reports-layout`, `reports-timing`, `reports-flat`) into `runs/reports/`,
+and the views with their check. The ECO level (`signoff/dre_blocks.toml`)
+comes last, with the same own checks on its layout, its reports in
+`runs/reports/dre_blocks/`, and a check that the `[frozen]` exceptions name
+exactly the cells that the ECO removed (`flow/eco/frozen_except.py`).
+While a build runs, the sign-off and own checks beside it run on CPUs 8 to
+14 (`SIDE_CPUS`); the recorded runs take turns, since each rewrites
+`runs/signoff.csv`. `doc/integration.rst` is written last, from the
+sign-off reports, and names the commit checked out (`INTEGRATION_RUN`
+names the run). A sign-off step passes only on SIGNOFF PASS; the script
+lists every step that failed and exits with 1 if any did; a failed build
+stops it. `SIGNOFF_RECORD=0` leaves `runs/signoff.csv` as it is.
 
     make release
 
-does all of `make signoff` and then, if every step passed, `signoff run
---release` at `dre_tile`, `dre` and the ECO level, each in its own folder under
-`build/signoff/release/`. The own reports' test scripts,
+does the same with `signoff run --release` in place of the recorded runs,
+so that the release bars judge each level against the figures that
+`runs/signoff.csv` holds, from the recorded runs of the same design. The
+own reports' test scripts,
 `tests/check_reports.sh`, `tests/check_timing_reports.sh` and
 `tests/check_flat_timing.sh`, run each report on the final databases and on
 damaged inputs, where it must fail. They need the final databases, so CI
