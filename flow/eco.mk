@@ -109,11 +109,14 @@ eco-reports-timing:
 	@mkdir -p $(ECO_REPORTS)
 	cp $(ECO_BUILD)/reports/dre/clock.txt $(ECO_REPORTS)/clock.txt
 
-# flat timing of the ECO's top with the released tile
+# flat timing of the ECO's top with the released tile, compared with the
+# ECO's own timing (its report, reports/eco.txt, has no clock figures of
+# its own: the tree is the released one)
 .PHONY: eco-reports-flat
 eco-reports-flat:
-	$(MAKE) --no-print-directory reports-flat TOP_BUILD=$(ECO_LAYOUT) FLAT_BUILD=$(ECO_BUILD)/flat \
-	  FLAT_REPORT=$(ECO_REPORTS)/flat_timing.txt
+	FLAT_BUILD=$(ECO_BUILD)/flat FLAT_REPORT=$(ECO_REPORTS)/flat_timing.txt FLAT_THREADS=$(FLAT_THREADS) FLAT_CPUS=$(FLAT_CPUS) \
+	  TILE_BUILD=$(TILE_BUILD) TOP_BUILD=$(ECO_LAYOUT) TOP_FIGURES=$(ECO_LAYOUT)/reports/eco.txt \
+	  CORNERS="$(FLAT_CORNERS)" MODES="$(FLAT_MODES)" flow/reports/flat_timing.sh
 
 # hand-off views of the ECO level, and their check
 .PHONY: eco-views eco-check-views

@@ -12,6 +12,8 @@ usage() {
   echo "  FLAT_REPORT=FILE       report (runs/reports/flat_timing.txt)"
   echo "  FLAT_THREADS=N         sta threads (THREADS or 2)"
   echo "  FLAT_CPUS=LIST         cores to pin sta to, as taskset takes them"
+  echo "  TILE_BUILD, TOP_BUILD  the levels' build folders (build/dre_tile, build/dre)"
+  echo "  TOP_FIGURES=FILE       the top's own timing figures (TOP_BUILD/reports/final.txt)"
   echo "  DAMAGE=spef            leave out the SPEF of one tile, which must then fail"
 }
 
@@ -90,7 +92,7 @@ inputs="$TILE_NETLIST, $TILE_SPEF (on u_tile_0 to u_tile_7)"
 # the routed top
 export TOP_NETLIST=$top_build/final.v
 export TOP_SPEF=$top_build/final.spef
-export TOP_FIGURES=$top_build/reports/final.txt
+export TOP_FIGURES=${TOP_FIGURES:-$top_build/reports/final.txt}
 for file in "$TOP_NETLIST" "$TOP_SPEF" "$TOP_FIGURES"; do
   [[ -f $file ]] || fail "missing input $file"
 done
