@@ -11,26 +11,37 @@ you need before placing it. The ports, formats and protocols are defined in
 the Hureaulite-DRE interface and the design in the Hureaulite-DRE
 specification.
 
-Every figure names the run that produced it, the release run R14 at
-both levels. The tables between the markers ``.. generated`` and ``.. end of
+Release 1.1 adds a read-only register, ``BLOCKS`` at address 0x6, which
+counts the blocks delivered on ``out_*`` (the Hureaulite-DRE interface,
+sections Register map and Delivered blocks). It is built as a functional
+ECO on the layout of release 1.0.1: the block's outline, pins, pin order
+and every placed cell of release 1.0.1 are unchanged, 47 cells of the old
+read multiplexer are removed, and 213 cells are added in free sites. The
+tile is release 1.0.1's, unchanged.
+
+Every figure names the run that produced it: R18 for the top, the ECO
+level signed off on release 1.0.1's build, and R16 for the tile, release
+1.0.1's run. The tables between the markers ``.. generated`` and ``.. end of
 generated`` are written by ``flow/integration_tables.py`` from the views,
 the reports and the sign-off results of those runs, and ``make
 integration-doc`` writes them again after a new run, whose name is set in
-``flow/views.mk`` and whose commit is the one checked out. Both levels are
-signed off in release 1.0 (commit 6d0b206).
+``flow/views.mk`` and whose commit is the one checked out. The tile is
+signed off in release 1.0.1 (commit 4298439), and the ECO level in R18;
+release 1.1's build from a clean checkout is not made yet.
 
 Views
 =====
 
 ``make views`` writes the hand-off views of both levels from their final
-databases.
+databases, and ``make eco-views`` those of the ECO level, which are the
+top's views of release 1.1.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 40 44
 
    * - View
-     - Top, in ``build/dre/views``
+     - Top, in ``build/eco/dre/views``
      - Tile
    * - Layout
      - ``dre.gds``
@@ -83,9 +94,9 @@ design within the last column.
 ======  ==========  =========  ===========================  =============================  ========================  ===
 Corner  Setup (ps)  Hold (ps)  Latest clock to output (ps)  Earliest clock to output (ps)  Without OCV, within (ps)  Run
 ======  ==========  =========  ===========================  =============================  ========================  ===
-SS      30.0        28.5       32.9                         53.8                           1.8                       R16
-TT      22.4        21.2       24.3                         38.9                           1.3                       R16
-FF      18.1        17.2       19.4                         30.5                           1.0                       R16
+SS      29.6        28.5       33.0                         55.7                           1.8                       R18
+TT      22.0        21.4       24.3                         40.5                           1.3                       R18
+FF      18.0        17.3       19.4                         31.5                           1.0                       R18
 ======  ==========  =========  ===========================  =============================  ========================  ===
 
 .. end of generated views
@@ -158,7 +169,7 @@ and the south tile. The western SRAM of a pair is mirrored (MY) so that
 both pin sides face the channel between them. The feeder sits at the west
 end of the spine beside the input pins, the collector at the east end
 beside the output pins, and the register port in the north-west corner.
-Positions are from the R14 database.
+Positions are from the R18 database; the ECO moved no macro or cell.
 
 .. generated macros
 
@@ -333,7 +344,7 @@ tile and 2.5% at the top. Each level's drop is measured with ideal supplies
 at its own pins, the tile's at its M6 straps and the top's at the bump
 points above, so the two add. The worst point is in the level's own
 coordinates. The top's drop rests on the SRAMs' estimated 3.5 mW each, and
-R14 is judged against the shares of 0.5% and 2.5%.
+each level is judged against its share of 0.5% or 2.5%.
 
 .. generated drop
 
@@ -342,8 +353,8 @@ Level          Rail  Static drop  mV     Worst at (um)  Share  Verdict  Run
 =============  ====  ===========  =====  =============  =====  =======  ===
 tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R16
 tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R16
-top, estimate  VDD   1.62%        11.30  279.3, 197.2   2.5%   met      R16
-top, estimate  VSS   1.44%        10.10  356.6, 144.7   2.5%   met      R16
+top, estimate  VDD   1.62%        11.30  279.3, 197.2   2.5%   met      R18
+top, estimate  VSS   1.44%        10.10  356.6, 144.7   2.5%   met      R18
 =============  ====  ===========  =====  =============  =====  =======  ===
 
 .. end of generated drop
@@ -359,7 +370,7 @@ estimate, so it is an estimate too.
 Level          Corner  Total (mW)  Clock (mW)  Leakage (mW)  Tiles and SRAMs (mW)  Workload (us)  Run
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 tile           TT      9.2         2.99        0.05          none                  15.9           R16
-top, estimate  TT      194.9       9.53        2.10          178.1                 15.9           R16
+top, estimate  TT      195.0       9.53        2.10          178.1                 16.0           R18
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 
 .. end of generated power
@@ -383,10 +394,10 @@ Level  Clock        Corner  Registers  Earliest (ps)  Mean (ps)  Latest (ps)  Sk
 tile   ``clk``      SS      4390       180.1          193.4      206.7        26.6       R16
 tile   ``clk``      TT      4390       131.3          140.1      148.6        17.2       R16
 tile   ``clk``      FF      4390       104.8          111.0      117.8        13.0       R16
-top    ``clk``      SS      6527       408.1          443.7      471.2        63.1       R16
-top    ``clk``      FF      6527       251.4          273.4      292.8        41.3       R16
-top    ``cfg_clk``  SS      40         50.1           50.4       50.7         0.7        R16
-top    ``cfg_clk``  FF      40         29.4           29.8       30.3         0.8        R16
+top    ``clk``      SS      6544       408.1          444.0      471.4        63.3       R18
+top    ``clk``      FF      6544       251.4          273.7      292.8        41.4       R18
+top    ``cfg_clk``  SS      40         50.2           50.5       50.9         0.7        R18
+top    ``cfg_clk``  FF      40         29.5           29.8       30.3         0.8        R18
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 
 .. end of generated clocks
@@ -394,8 +405,8 @@ top    ``cfg_clk``  FF      40         29.4           29.8       30.3         0.
 The arrivals are from the clock port with the sign-off's driving cell,
 ``BUFx4_ASAP7_75t_R``, in front of it. At the top the table counts the
 top's own registers. The tiles' registers, at their clock pin plus the
-tile's insertion, lie 2.4 ps before the top's mean at SS and 1.6 ps at FF
-(R14, flow report). The
+tile's insertion, lie 0.8 ps after the top's mean at SS and 0.3 ps at FF
+(R18, own clock report). The
 sign-off limits a register clock pin's slew to 60 ps at TT.
 
 .. generated clock slews
@@ -404,7 +415,7 @@ sign-off limits a register clock pin's slew to 60 ps at TT.
 Level  Worst register clock slew at TT (ps)  Limit (ps)  Pins over  Run
 =====  ====================================  ==========  =========  ===
 tile   23.013                                60          0 of 4390  R16
-top    27.89                                 60          0 of 6567  R16
+top    27.88                                 60          0 of 6584  R18
 =====  ====================================  ==========  =========  ===
 
 .. end of generated clock slews
@@ -420,12 +431,12 @@ insertion to balance your neighbouring registers against.
 ===========  ======  ====================  ==========================  =================================  ===
 Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers' mean from the pin (ps)  Run
 ===========  ======  ====================  ==========================  =================================  ===
-``clk``      SS      2.59                  19.6                        433.6                              R16
-``clk``      TT      2.77                  12.9                        328.2                              R16
-``clk``      FF      3.05                  9.7                         268.8                              R16
-``cfg_clk``  SS      3.08                  21.1                        38.9                               R16
-``cfg_clk``  TT      3.26                  14.1                        29.7                               R16
-``cfg_clk``  FF      3.54                  10.5                        24.7                               R16
+``clk``      SS      2.59                  19.6                        433.8                              R18
+``clk``      TT      2.77                  12.9                        328.5                              R18
+``clk``      FF      3.05                  9.7                         269.0                              R18
+``cfg_clk``  SS      3.13                  21.2                        39.0                               R18
+``cfg_clk``  TT      3.31                  14.2                        29.8                               R18
+``cfg_clk``  FF      3.58                  10.6                        24.7                               R18
 ===========  ======  ====================  ==========================  =================================  ===
 
 .. end of generated clock pins
@@ -433,7 +444,7 @@ Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers
 The block's constraints carry 28 ps of setup and 8 ps of hold uncertainty
 on both clocks, in both modes. The jitter of your clock at the pin and any
 skew between your tree and the block's insertion must be taken within
-these. At R14 the block has 13.9 ps of setup margin left at SS beyond them.
+these. In R18 the block has 5.9 ps of setup margin left at SS beyond them.
 
 Port budgets
 ============
@@ -573,14 +584,17 @@ The top has 17 chains:
    * - k = 0 to 15, on ``clk``
      - ``scan_in[k]``, chain 2(k mod 2) of tile k/2, chain 2(k mod 2) + 1 of the same tile, the top's own ``clk``
        registers under that tile's column stitched by location, ``scan_out[k]``
-     - 2,601 to 2,604
+     - 2,602 to 2,618
    * - 16, on ``cfg_clk``
      - ``scan_in[16]``, the 40 ``cfg_clk`` registers, ``scan_out[16]``
      - 40
 
 A tile chain holds 1,096 to 1,098 flops, and each top chain also takes
-about a sixteenth of the top's 6,527 ``clk`` registers, 407 or 408, so
-chains 0 to 15 hold 2,601 to 2,604 flops. All 17 chains shift on the final
-netlist (R14). No chain mixes the two clocks, and none ends on a
+about a sixteenth of the top's 6,527 ``clk`` registers of release 1.0.1,
+407 or 408. The ECO adds 17: the 16 count registers of ``BLOCKS`` to chain
+9, beside the spine register that they stand next to, and the transfer
+register to chain 15, beside the collector's ``out_last``. Chains 0 to 15
+hold 2,602 to 2,618 flops (chain 9 the most). All 17 chains shift on the
+ECO level's final netlist (R18). No chain mixes the two clocks, and none ends on a
 synchronizer's first stage. In functional operation you must hold
 ``scan_en`` at 0.

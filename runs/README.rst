@@ -54,6 +54,12 @@ R16    ``dre_tile``  4298439     release 1.0.1, two   +17.7   0       +8.4 FF   
 R16    ``dre``       4298439     release 1.0.1, two   +5.4    0       +4.1 FF   0         0      21,347 own cells, 2,133
                                   clean builds,                                                  hold buffers, 1.62% drop,
                                   SIGNOFF PASS                                                   final layout byte-identical
+R17    ECO level     8bbe91b     BLOCKS ECO on R16's  +5.9    0       +4.1 FF   0         0      213 cells added, 47
+                                  top, routed, not                                               removed, none moved; 21,513
+                                  signed off                                                     own cells
+R18    ECO level     52527e7     R17's layout,        +5.9    0       +4.1 FF   0         0      21,513 own cells, 2,136
+                                  SIGNOFF PASS                                                   hold buffers (3 new),
+                                  (``dre_blocks``)                                               1.62% drop, 194.97 mW
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -99,6 +105,9 @@ Records:
 - ``r16-release-1.0.1.rst``: release 1.0.1, two clean builds of 4298439 with
   equal final layouts, hold at FF restored by swapping a launching register
   to RVT, and ``make release`` passed end to end.
+- ``r18-blocks-signoff.rst``: the ECO level of R17 signed off with
+  ``signoff/dre_blocks.toml``: the frozen figures and their bounds, before
+  and after, the worst paths through the new logic and the own checks.
 
 RTL freeze
 ==========

@@ -14,6 +14,21 @@ dre,setup_slack_ns,0.005399
 dre,synth_cells,15398
 dre,timed_endpoints,42061
 dre,wire_length_um,494844
+dre_blocks,bench_output_pixels_per_clock,2.625
+dre_blocks,bench_tile_cycles,3629
+dre_blocks,cell_area_um2,3839.82
+dre_blocks,core_area_um2,103459
+dre_blocks,die_area_um2,104934
+dre_blocks,excepted_endpoints,268
+dre_blocks,exceptions,25
+dre_blocks,hold_slack_ns,0.004058
+dre_blocks,max_delays_ns,10.941
+dre_blocks,period_ns,0.941
+dre_blocks,power_mw,194.968
+dre_blocks,setup_slack_ns,0.00594
+dre_blocks,synth_cells,15401
+dre_blocks,timed_endpoints,42146
+dre_blocks,wire_length_um,499288
 dre_tile,bench_output_pixels_per_clock,2.625
 dre_tile,bench_tile_cycles,3629
 dre_tile,cell_area_um2,3348.06

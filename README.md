@@ -69,22 +69,52 @@ register of a path that has no logic to slow, and the ECO stage repairs
 slew with a 10% margin: hold at FF is +4.1 ps (release 1.0: +2.3 ps) and
 the worst data pin slew 297.5 ps against 320 ps.
 
-The BLOCKS register of release 1.1 is built as a functional ECO on the
-released top (`flow/eco`, `eco/blocks`, `signoff/dre_blocks.toml`):
-`make eco-source` applies the RTL and bench patches to a copy, `make
-eco-synth` synthesises the copy, `make eco-patch` writes the cells that the
-layout must gain (`flow/eco/cone_patch.py`), and `make eco-layout` applies
-them to `build/dre/final.odb` and writes the ECO's layout under
-`build/eco/dre/`. `make signoff` and `make release` run it and judge it. It
-is not released or signed off yet. Its first run on release 1.0.1's
-database (R17, [runs/r17-blocks-eco.rst](runs/r17-blocks-eco.rst)) added
-202 cells and removed 47 without moving a released cell, and kept the
-top's setup (+5.9 ps at SS) and hold (+4.1 ps at FF), but left a released
-reset net at 457 ps of slew against 320 ps. The second run, with that
-fixed, added 213 cells, left no slew or capacitance violation and kept the
-same setup and hold; of the sign-off only its `frozen` check has run,
-which fails on the 47 removed cells alone until they are listed as
-exceptions.
+## Release 1.1 (in progress)
+
+Release 1.1 adds the read-only register `BLOCKS` at address 0x6: the number
+of stripe blocks whose last output beat has been transferred on `out_*`
+since `rst_n`, wrapping from 0xFFFF to 0 (the Hureaulite-DRE interface,
+sections Register map and Delivered blocks). It is a functional ECO on
+release 1.0.1's top, built by `make` without changing the frozen design:
+
+- `eco/blocks/rtl.patch` and `bench.patch` hold the RTL and testbench
+  change; `make eco-source` applies them to a copy under
+  `build/eco/source`, and `make eco-synth` synthesises the copy with the
+  top's own script, the reference for equivalence.
+- `make eco-patch` compares the two syntheses register by register and
+  writes the cells that the layout must gain (`flow/eco/cone_patch.py`).
+- `make eco-layout` applies them to the released `build/dre/final.odb`
+  (`flow/eco/apply.tcl`, `route.tcl`, `finish.tcl`): new cells in free
+  sites, the new registers on scan chains 9 and 15 beside the logic they
+  join, incremental routing, repair on the new nets only, and the ECO's
+  final database, DEF, netlist, SPEF and GDS under `build/eco/dre/`.
+- `signoff/dre_blocks.toml` includes the same locked limits, with a
+  `[frozen]` table (ports, pins, pin order, outline and placement of
+  release 1.0.1; the 47 removed cells excepted by name) and goals on the
+  frozen figures, whose bounds the R18 record justifies.
+- The bench's `+test=blocks` checks `BLOCKS` after a run of blocks, with
+  dropped blocks in the stream, after `rst_n` alone in mid-traffic,
+  across `cfg_rst_n` alone, and on reads timed at each `clk` edge around
+  a last beat's transfer, against the model. The wrap from 0xFFFF to 0 is
+  checked by a bench of the counting module alone, `make
+  eco-count-bench`: 160,000 cycles without a reset, most of them last-beat
+  transfers, so the count wraps, with `BLOCKS` checked on every cycle.
+
+R17 ([runs/r17-blocks-eco.rst](runs/r17-blocks-eco.rst)) built the ECO on
+R16's database: 213 cells added, 47 removed, none moved or resized, 0
+router violations. R18
+([runs/r18-blocks-signoff.rst](runs/r18-blocks-signoff.rst)) signed that
+layout off: `signoff run signoff/dre_blocks.toml` ended in SIGNOFF PASS
+(30 checks; equivalence proved all 6,584 registers against the patched
+synthesis), and the own checks passed on it (scan shift through all 17
+chains, four-state reset, flat timing, the floorplan, scan and Vt
+reports, the views and their check). Setup +5.9 ps at SS, hold +4.1 ps
+at FF, drop 1.62% and 1.44%, 194.97 mW: the released top's figures within
+0.5 ps and 0.03 mW.
+
+Not done yet: `make release` from a clean checkout, which now builds and
+judges the ECO level too, and the tag `release-1.1` on the commit that it
+builds.
 
 ## Targets and results
 
@@ -117,6 +147,24 @@ with one change since (the tiles' scan chains in `rtl/dre.sv`, commit
 | Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R16 |
 | Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R16 |
 | Bank read | at most 5 cycles | 3 cycles on every read, checked by `tb/bank_reads.sh` (CI) | R09 |
+
+The ECO level of release 1.1 (`signoff/dre_blocks.toml`), from R18: the
+layout of R17's second run (flow at commit 8bbe91b on R16's top) judged at
+commit 52527e7, own reports at c622893.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS | 941 ps | +5.9 ps | R18 |
+| Hold at FF | met | +4.1 ps | R18 |
+| Frozen layout | ports, pins, pin order, outline and placement of release 1.0.1 | unchanged; 47 cells removed (excepted by name), 213 added, 0 moved, 0 resized, 595 nets rerouted | R18 |
+| Equivalence | the patched RTL's synthesis | 6,584 of 6,584 registers proved | R18 |
+| Static IR drop | 2.5% top | 1.62% VDD, 1.44% VSS | R18 |
+| Power on the bench's workload | reported | 194.97 mW (the SRAMs' an estimate) | R18 |
+| Coverage | 90% of lines and branches | 99.7% and 99.3% | R18 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | R18 |
+| Scan | every flop on a chain, shift through all | 17 chains pass on the final netlist, 2,602 to 2,618 flops in chains 0 to 15 | R18 |
+| Top register clock spread | aim 60 ps at SS | 63.3 ps (not met, as in R16) | R18, own clock report |
+| Worst path through the new logic | met | setup +49.5 ps at SS, hold +24.1 ps at FF | R17 second run, ECO report |
 
 ## Tools
 
@@ -182,13 +230,22 @@ eight threads pinned to CPUs 0 to 7 (`TOP_THREADS`, `TOP_CPUS`), the tile
 on `THREADS` (six by default), and the sign-off on six. Results repeat
 only at the same thread counts.
 
-On this machine's 15 cores, `make release` took 4 h 34 min alone (R14):
+The ECO level's stages follow: `eco-source`, `eco-synth`, `eco-patch` and
+`eco-layout`, with `eco-reports-layout`, `eco-reports-timing`,
+`eco-reports-flat`, `eco-views` and `eco-check-views` for its own checks.
+The ECO's layout took 53 min on R16's database (R17, second run; 45 min of
+it detailed routing), and its sign-off run 31 min (R18).
+
+Before the ECO level, on this machine's 15 cores, `make release` took 4 h 34 min alone (R14):
 the tile to its views 63 min, the top to its final database 1 h 52 min,
 the recorded sign-off with the own checks 48 min and the release runs
 51 min, so `make signoff` takes about 3 h 45 min. With a second build
 beside it (R15, R16), the tile took about 60 min and the top 2 h 35 to
 2 h 44 min, about 50 min of it in a second ECO routing session after
-DRT-1231; R16's recorded sign-off with the own checks took 67 min.
+DRT-1231; R16's recorded sign-off with the own checks took 67 min. With the
+sign-off of each level beside the next level's build, `make release`
+should take about the builds' time plus the ECO level's sign-off, about
+5 h 20 min; that is an estimate, not yet measured end to end.
 
 ## Hand-off views
 
@@ -214,7 +271,11 @@ The views of release 1.0.1 are these files under `build/`:
 | Constraints | `build/dre_tile/handoff/dre_tile_{func,shift}.sdc` | `build/dre/views/dre_{func,shift}.sdc` |
 | Databases | `build/dre_tile/final.odb` | `build/dre/final.odb` |
 
-The tile's pin order and the top floorplan are in
+The ECO level's views, the top's views of release 1.1, are written by
+`make eco-views` into `build/eco/dre/views` under the same names, from
+`build/eco/dre/final.odb`, and checked by `make eco-check-views`; its
+databases are `build/eco/dre/final.{odb,def,v,spef,gds}`. Its tile is
+release 1.0.1's. The tile's pin order and the top floorplan are in
 [doc/integration.rst](doc/integration.rst).
 The kit has one set of extraction rules, so one SPEF serves every corner.
 
