@@ -42,7 +42,8 @@ The DRC deck ran on 221 of the die's 1,104 windows, as the command draws
 them; 186,244 markers lie in the 17 rules that stock blocks break too
 (R16: 186,096).
 
-``signoff run signoff/dre_blocks.toml --release``: see Release bars below.
+``signoff run signoff/dre_blocks.toml --release``: SIGNOFF PASS with 31
+checks, see Release bars below.
 
 A first full run (not recorded in the table) ended in SIGNOFF FAIL on
 ``levels`` alone: the clone's build folder lacked the tile's own sign-off
@@ -193,7 +194,17 @@ steps):
 Release bars
 ============
 
-(filled in below when the run ends)
+``signoff run signoff/dre_blocks.toml --release`` in the same clone, with
+the figures above in its ``runs/signoff.csv`` (23:31 to 00:13, beside the
+top's build of another clone):
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dre_blocks: 31 passed; not applicable: antenna, rebuilt, faults
+
+The same figures as the recorded run; ``record`` compares them with
+``runs/signoff.csv`` within 2%.
 
 Still open
 ==========

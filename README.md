@@ -105,8 +105,8 @@ R16's database: 213 cells added, 47 removed, none moved or resized, 0
 router violations. R18
 ([runs/r18-blocks-signoff.rst](runs/r18-blocks-signoff.rst)) signed that
 layout off: `signoff run signoff/dre_blocks.toml` ended in SIGNOFF PASS
-(30 checks; equivalence proved all 6,584 registers against the patched
-synthesis), and the own checks passed on it (scan shift through all 17
+(30 checks, 31 with the release bars; equivalence proved all 6,584
+registers against the patched synthesis), and the own checks passed on it (scan shift through all 17
 chains, four-state reset, flat timing, the floorplan, scan and Vt
 reports, the views and their check). Setup +5.9 ps at SS, hold +4.1 ps
 at FF, drop 1.62% and 1.44%, 194.97 mW: the released top's figures within
