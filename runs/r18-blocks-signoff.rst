@@ -85,7 +85,29 @@ router's rip-ups of neighbours.
 
 The 213 cells added, by kind (``build/eco/dre/reports/eco.txt``): 106
 gates and 17 ``SDFHx1`` registers from the patch, 2 scan buffers, 10 tap
-buffers and 78 repair cells (70 ``BUFx6f``). Where they stand: the read
+buffers and 78 repair cells (70 ``BUFx6f``). By master, all LVT (``_L``):
+
+======================================================  =====
+Masters                                                 Cells
+======================================================  =====
+``BUFx6f``                                              70
+``SDFHx1``                                              17
+``BUFx2``                                               16
+``OA222x2``, ``OAI22x1``                                15 each
+``AND3x1``, ``OR3x1``                                   11 each
+``OA21x2``                                              10
+``NAND2x1``                                             9
+``OR2x2``                                               7
+``OA211x2``, ``OAI21x1``                                5 each
+``AOI21x1``                                             4
+``AO21x1``, ``BUFx4f``, ``NOR2x1``, ``OR4x1``           3 each
+``AND2x2``                                              2
+``AND4x1``, ``BUFx12``, ``INVx1``, ``XNOR2x2``          1 each
+======================================================  =====
+
+The 47 removed: 13 ``OAI22x1``, 9 ``OA222x2``, 8 ``OA21x2``, 3 each of
+``AO21x1`` and ``OAI21x1``, 2 each of ``AND2x2``, ``OA22x2``, ``OR3x1`` and
+``OR4x1``, 1 each of ``AND3x1``, ``OA211x2`` and ``BUFx2``. Where they stand: the read
 select beside the register block in the north-west corner (x about 14
 um), the count in the spine's channel between ``u_sram_9`` and
 ``u_sram_2`` (x 125 um, y 125 um), the transfer register beside the
