@@ -228,10 +228,49 @@ top's build of another clone):
 The same figures as the recorded run; ``record`` compares them with
 ``runs/signoff.csv`` within 2%.
 
+A rehearsal of make release
+===========================
+
+A clean clone of commit 53900dc (the pipelined ``flow/signoff.sh``) with
+an empty ``build/`` ran ``make release`` from 22:31, beside the runs above
+and a CI trial. That commit lacks two later fixes, the ECO level's flat
+timing target (c622893) and the ECO level's figures in
+``runs/signoff.csv`` (36fb780), so its ECO steps ``eco_reports_flat`` and
+``signoff_eco`` (the ``record`` check) could not pass, and it is not a
+release. It was stopped when this work landed. What it showed (its
+``build/signoff/steps.txt``):
+
+- Tile to its views 3,379 s; ``signoff run signoff/dre_tile.toml
+  --release`` beside the top's build: SIGNOFF PASS (28 checks, 822 s);
+  scan shift through the tile's chains passes.
+- Top to its final database 10,216 s (2 h 50 min, with the tile's
+  sign-off, R18's release run and a CI trial beside it); DRT-1231 and the
+  second routing session as in R15 and R16. Its final netlist, DEF, SPEF
+  and GDS are byte-identical to R16's (build E), the tile's too; the
+  top's ``final.odb`` differs, as between R16's builds.
+- ``signoff run signoff/dre.toml --release`` beside the ECO's build:
+  SIGNOFF PASS (30 checks, 2,944 s); the top's own checks all passed
+  (scan 1,277 s, reset, layout, timing and flat reports, views and their
+  check).
+- ECO level 3,626 s (detailed routing 3,176 s): its final netlist, DEF,
+  SPEF and GDS are byte-identical to the layout signed off above, though
+  it started from a ``final.odb`` that differs from E's;
+  ``flow/eco/frozen_except.py --check`` passed (the same 47 cells).
+- The ECO level's own checks: scan shift (1,284 s), reset, layout and
+  clock reports, views and their check passed; ``eco_reports_flat``
+  failed at once, the fault fixed in c622893. Its ``signoff run
+  --release`` had passed 27 checks and no check had failed when the run
+  was stopped at 03:58 in DRC; its ``record`` check could not have passed
+  at that commit.
+- The ECO level's sign-off and own checks started 17,221 s (4 h 47 min)
+  after the start: ``make release`` with the ECO level takes about 5 h
+  25 min on this machine, since the ECO level's sign-off takes about 35
+  min beside its own checks.
+
 Still open
 ==========
 
-- ``make release`` from a clean checkout with the ECO level, and the tag
-  ``release-1.1`` on the commit that it builds.
+- ``make release`` from a clean checkout of a commit with both fixes, and
+  the tag ``release-1.1`` on the commit that it builds.
 - The top register spread, 63.3 ps at SS against the aim of 60, and two
   SRAMs' lead outside 60 +/- 15 ps, as in R16.

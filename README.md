@@ -244,8 +244,11 @@ beside it (R15, R16), the tile took about 60 min and the top 2 h 35 to
 2 h 44 min, about 50 min of it in a second ECO routing session after
 DRT-1231; R16's recorded sign-off with the own checks took 67 min. With the
 sign-off of each level beside the next level's build, `make release`
-should take about the builds' time plus the ECO level's sign-off, about
-5 h 20 min; that is an estimate, not yet measured end to end.
+takes about the builds' time plus the ECO level's sign-off: a rehearsal
+at commit 53900dc (R18 record) reached the ECO level's sign-off after
+4 h 47 min (tile 56 min, top 2 h 50 min with other runs beside it, ECO
+60 min), so about 5 h 25 min in all; it was stopped before the end, so
+that figure is not yet measured end to end.
 
 ## Hand-off views
 
