@@ -18,6 +18,7 @@
     "rtl/dre_collector.sv",
     "rtl/dre_cfg_port.sv",
     "rtl/dre_cfg_regs.sv",
+    "rtl/dre_block_count.sv",
     "rtl/dre.sv"
   ],
   "inc": [],
@@ -68,7 +69,8 @@
       "+test=reset +seed=7",
       "+test=minreset +seed=8",
       "+test=regs +seed=9",
-      "+test=saturation +seed=10"
+      "+test=saturation +seed=10",
+      "+test=blocks +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,6 +83,7 @@ module dre
   logic [TILES-1:0] status_ready;
   logic status_discarding;
   logic drop_pulse;
+  logic [CFG_DATA_BITS-1:0] blocks;
 
   logic xreq;
   logic xack;
@@ -850,6 +851,16 @@ module dre
     .out_ready   (out_ready)
   );
 
+  // blocks delivered on out_*
+  dre_block_count u_block_count (
+    .clk        (clk),
+    .rst_n      (rst_regs_n),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_last   (out_last),
+    .blocks     (blocks)
+  );
+
   // register port and its crossing
   dre_cfg_port u_cfg_port (
     .cfg_clk     (cfg_clk),
@@ -882,7 +893,8 @@ module dre
     .bypass             (reg_bypass),
     .status_ready       (status_ready),
     .status_discarding  (status_discarding),
-    .drop_pulse         (drop_pulse)
+    .drop_pulse         (drop_pulse),
+    .blocks             (blocks)
   );
 
 endmodule

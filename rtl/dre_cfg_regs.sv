@@ -22,7 +22,10 @@ module dre_cfg_regs
   // status and errors from the feeder
   input  logic [TILES-1:0] status_ready,
   input  logic status_discarding,
-  input  logic drop_pulse
+  input  logic drop_pulse,
+
+  // delivered blocks
+  input  logic [CFG_DATA_BITS-1:0] blocks
 );
 
   localparam logic [CFG_ADDR_BITS-1:0] ADDR_THRESHOLD = 4'h0;
@@ -31,6 +34,7 @@ module dre_cfg_regs
   localparam logic [CFG_ADDR_BITS-1:0] ADDR_STATUS = 4'h3;
   localparam logic [CFG_ADDR_BITS-1:0] ADDR_ERRORS = 4'h4;
   localparam logic [CFG_ADDR_BITS-1:0] ADDR_GEOMETRY = 4'h5;
+  localparam logic [CFG_ADDR_BITS-1:0] ADDR_BLOCKS = 4'h6;
   localparam logic [CFG_ADDR_BITS-1:0] ADDR_ID = 4'hF;
   localparam logic [CFG_DATA_BITS-1:0] CHIP_ID = 16'hD4E1;
   localparam logic [THRESH_BITS-1:0] THRESH_RESET = 12'h020;
@@ -110,6 +114,7 @@ module dre_cfg_regs
       ADDR_STATUS: read_value = CFG_DATA_BITS'({status_discarding, status_ready});
       ADDR_ERRORS: read_value = errors;
       ADDR_GEOMETRY: read_value = {8'(BLOCK_HEIGHT), 8'(BLOCK_WIDTH)};
+      ADDR_BLOCKS: read_value = blocks;
       ADDR_ID: read_value = CHIP_ID;
       default: read_value = '0;
     endcase

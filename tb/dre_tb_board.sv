@@ -15,6 +15,7 @@ package dre_tb_board;
   localparam logic [3:0] ADDR_STATUS = 4'h3;
   localparam logic [3:0] ADDR_ERRORS = 4'h4;
   localparam logic [3:0] ADDR_GEOMETRY = 4'h5;
+  localparam logic [3:0] ADDR_BLOCKS = 4'h6;
   localparam logic [3:0] ADDR_ID = 4'hf;
 
   localparam int MAX_FAILURES = 20;
@@ -83,6 +84,7 @@ package dre_tb_board;
     int drops_total;
     int blocks_completed;
     int ambiguous_blocks;
+    int completed_at_release;
     settings_t assembly_candidates [$];
 
     // settings model
@@ -96,6 +98,7 @@ package dre_tb_board;
     expected_block expected_queue [TILES][$];
     longint beats_checked;
     int blocks_checked;
+    int blocks_model;
     int tile_cycles_max;
     int window_start_block;
     int window_end_block;
@@ -127,6 +130,7 @@ package dre_tb_board;
       drops_total = 0;
       blocks_completed = 0;
       ambiguous_blocks = 0;
+      completed_at_release = 0;
       settings_candidates.push_back(SETTINGS_RESET);
       write_pending = 1'b0;
       pending_address = '0;
@@ -134,6 +138,7 @@ package dre_tb_board;
       pending_disturbed = 1'b0;
       beats_checked = 0;
       blocks_checked = 0;
+      blocks_model = 0;
       tile_cycles_max = 0;
       window_start_block = -1;
       window_end_block = -1;
@@ -251,6 +256,8 @@ package dre_tb_board;
         pending_disturbed = 1'b1;
       end
       errors_model = 0;
+      blocks_model = 0;
+      completed_at_release = blocks_completed;
       assembly_count = 0;
       discarding = 1'b0;
       next_tile = 0;
@@ -396,6 +403,7 @@ package dre_tb_board;
         end
         void'(expected_queue[tile].pop_front());
         blocks_checked++;
+        blocks_model = (blocks_model + 1) % 65536;
         if (int'(cycle - block.last_in_cycle) > tile_cycles_max) begin
           tile_cycles_max = int'(cycle - block.last_in_cycle);
         end

@@ -50,21 +50,9 @@ check lock signoff lock
 check signoff_tile signoff run signoff/dre_tile.toml --only lock,design,bench,coverage,mutants --out build/tests/signoff_tile -j "$threads"
 check signoff_top signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants --out build/tests/signoff_top -j "$threads"
 
-# ECO level: the patched copy, the counter through its wrap, and the patched bench
-check eco_source make eco-source
-check eco_count make eco-count-bench
-check eco_bench signoff run signoff/dre_blocks.toml --only lock,design,bench --out build/tests/eco_bench -j "$threads"
-check eco_patch tests/eco_patch.sh
-
-# the [frozen] exceptions against an ECO report that removes the same cells,
-# and against reports with an unlisted cell and with no list, where it must fail
-frozen_except_check() {
-  local cases=tests/cases/eco_frozen_except
-  python3 flow/eco/frozen_except.py $cases/eco.txt --check signoff/dre_blocks.toml &&
-    fails python3 flow/eco/frozen_except.py $cases/eco_unlisted.txt --check signoff/dre_blocks.toml &&
-    fails python3 flow/eco/frozen_except.py $cases/eco_no_section.txt --check signoff/dre_blocks.toml
-}
-check eco_frozen_except frozen_except_check
+# the block counter alone, through its wrap from ffff to 0000, and a
+# counter that saturates, which the same bench must catch
+check count_bench tests/count_bench.sh
 
 # bank read latency in every tile, which must also catch a late capture
 check bank_reads env THREADS="$threads" tb/bank_reads.sh
