@@ -6,7 +6,7 @@ include flow/common.mk
 
 .PHONY: help test
 help:
-	@echo "make test | signoff | release | tile-synth ... tile-views | top-synth ... top-final | views | reports-layout | reports-timing | reports-flat | checksums | eco-source | eco-count-bench"
+	@echo "make test | signoff | release | tile-synth ... tile-views | top-synth ... top-final | views | reports-layout | reports-timing | reports-flat | checksums"
 
 # every check of CI, the tile flow through global placement among them
 test:
@@ -138,17 +138,13 @@ include flow/reports/timing.mk
 include flow/reports/flat.mk
 include flow/views.mk
 
-# ECO level: patched copy of the sources and the counter bench
-
-include flow/eco.mk
-
 # checksums of every stage output at both levels, or against a second build
 .PHONY: checksums
 checksums:
 	python3 flow/stage_checksums.py build $(OTHER_BUILD)
 
-# Both levels and the ECO level to GDS, each judged by the sign-off command
-# and the own checks as soon as it is built (flow/signoff.sh builds them)
+# Both levels to GDS, each judged by the sign-off command and the own checks
+# as soon as it is built (flow/signoff.sh builds them)
 .PHONY: signoff release
 signoff:
 	THREADS=$(THREADS) bash flow/signoff.sh

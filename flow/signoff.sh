@@ -1,15 +1,13 @@
 #!/bin/bash
-# Builds and sign-off of the tile, the top and the ECO level, with the own checks
+# Builds and sign-off of the tile and the top, with the own checks
 #
-# The builds run one after another: the tile to its views, the top to its
-# final database, then the ECO level, the released top with the BLOCKS
-# register (flow/eco). Each level's sign-off run and own checks start as
-# soon as its build is done and run beside the next build, on CPUs 8 to 14
-# (SIDE_CPUS), since the top's and the ECO's OpenROAD sessions hold CPUs 0
-# to 7. The last level's run and checks take every core. The top's and the
-# ECO level's levels check reads the tile's report in build/signoff/dre_tile,
-# so they start after the tile's run. The integration notes, which read the
-# sign-off reports, are written last.
+# The builds run one after another: the tile to its views, then the top to
+# its final database. The tile's sign-off run and own checks start as soon
+# as its views are written and run beside the top's build, on CPUs 8 to 14
+# (SIDE_CPUS), since the top's OpenROAD sessions hold CPUs 0 to 7. The top's
+# run and checks take every core. The top's levels check reads the tile's
+# report in build/signoff/dre_tile, so it starts after the tile's run. The
+# integration notes, which read the sign-off reports, are written last.
 #
 # make signoff: signoff run --record at each level. SIGNOFF_RECORD=0 leaves
 # runs/signoff.csv as it is. The recorded runs take turns on a lock, since
@@ -103,10 +101,9 @@ lanes+=($!)
 # the top, and its run once the tile's has written its report
 build top_build make --no-print-directory top-final
 wait "$tile_run"
-( side; step signoff_top judge dre signoff/dre.toml ) &
+( step signoff_top judge dre signoff/dre.toml ) &
 lanes+=($!)
 (
-  side
   step scan_top tests/scan_shift.sh dre build/dre/final.odb
   step reset_x env NETLIST="build/dre/final.v build/dre_tile/final.v" tests/reset_x.sh
   step reports_layout make --no-print-directory reports-layout
@@ -117,28 +114,9 @@ lanes+=($!)
 ) &
 lanes+=($!)
 
-# the ECO level on the released top: its patched synthesis, the patch and
-# the layout, then its run and the same own checks, whose tile is the
-# released one
-build eco_build make --no-print-directory eco-layout
-( step signoff_eco judge dre_blocks signoff/dre_blocks.toml ) &
-lanes+=($!)
-(
-  step eco_frozen_except python3 flow/eco/frozen_except.py build/eco/dre/reports/eco.txt --check signoff/dre_blocks.toml
-  step scan_eco env SCAN_BUILD=build/tests/scan_shift_eco tests/scan_shift.sh dre build/eco/dre/final.odb
-  step reset_x_eco env NETLIST="build/eco/dre/final.v build/dre_tile/final.v" RESET_X_BUILD=build/tests/reset_x_eco \
-    tests/reset_x.sh
-  step eco_reports_layout make --no-print-directory eco-reports-layout
-  step eco_reports_timing make --no-print-directory eco-reports-timing
-  step eco_reports_flat make --no-print-directory eco-reports-flat
-  step eco_views flock build/signoff/views.lock make --no-print-directory eco-views
-  step eco_check_views make --no-print-directory eco-check-views
-) &
-lanes+=($!)
-
 wait "${lanes[@]}"
 echo "signoff: verdicts"
-for level in dre_tile dre dre_blocks; do
+for level in dre_tile dre; do
   echo "  $level: $(tail -n 1 "build/signoff/$level.log" 2>/dev/null || echo 'no log')"
 done
 

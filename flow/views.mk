@@ -77,21 +77,19 @@ views: $(VIEWS_TOP_OUT)/dre.lef $(VIEWS_TOP_OUT)/dre.gds $(VIEWS_TILE_OUT)/dre_t
 	@grep '^Optimism' $(VIEWS_REPORT)
 
 # Tables of the integration notes, from the views, the reports and the
-# sign-off results of the runs named here. From release 1.1 the top that
-# the notes describe is the ECO level (flow/eco.mk): its views, reports and
-# sign-off; the tile is the released one.
+# sign-off results of the runs named here
 # the run and the commit that the notes name; by default the commit checked
 # out, which built the databases when make signoff or make release ran in a
 # clean checkout
-INTEGRATION_RUN ?= R19
+INTEGRATION_RUN ?= R20
 INTEGRATION_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 INTEGRATION_TOP_RUN ?= $(INTEGRATION_RUN)
 INTEGRATION_TOP_COMMIT ?= $(INTEGRATION_COMMIT)
 INTEGRATION_TILE_RUN ?= $(INTEGRATION_RUN)
 INTEGRATION_TILE_COMMIT ?= $(INTEGRATION_COMMIT)
-INTEGRATION_TOP_VIEWS ?= build/eco/dre/views
-INTEGRATION_TOP_REPORTS ?= runs/reports/dre_blocks
-INTEGRATION_TOP_SIGNOFF ?= build/signoff/dre_blocks/report.json
+INTEGRATION_TOP_VIEWS ?= $(VIEWS_TOP_OUT)
+INTEGRATION_TOP_REPORTS ?= runs/reports/dre
+INTEGRATION_TOP_SIGNOFF ?= build/signoff/dre/report.json
 INTEGRATION_TILE_SIGNOFF ?= build/signoff/dre_tile/report.json
 
 .PHONY: integration-doc

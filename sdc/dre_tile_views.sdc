@@ -15,7 +15,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # driver's delay to every arc, and the top would balance and repair hold
 # against a delay that does not exist there.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 5 [all_outputs]
+
+# Set no load on the outputs. write_timing_model counts it in every entry of
+# the clock-to-output tables, and the top adds its own wires and pins to them.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
