@@ -530,12 +530,18 @@ wire from the pin to that stage is bounded to 941 ps with no hold check.
 and ``cfg_rst_n`` only the ``cfg_clk`` side of the register port. The
 settings survive ``cfg_rst_n``.
 
-==============  ========================  ====================  ============
-Reset           Minimum length            At nominal frequency  Clocks
-==============  ========================  ====================  ============
-``rst_n``       64 cycles of ``clk``      60.2 ns               both running
-``cfg_rst_n``   10 cycles of ``cfg_clk``  50 ns                 both running
-==============  ========================  ====================  ============
+==============  ==============================================  ====================
+Reset           Minimum length, with both clocks running        At nominal frequency
+==============  ==============================================  ====================
+``rst_n``       64 cycles of ``clk``, 10 of ``cfg_clk``, and    60.2 ns
+                9 of ``clk`` plus 9 of ``cfg_clk``
+``cfg_rst_n``   64 cycles of ``clk``, 10 of ``cfg_clk``, and    60.2 ns
+                9 of ``clk`` plus 9 of ``cfg_clk``
+==============  ==============================================  ====================
+
+At nominal frequencies the 64 cycles of ``clk`` govern. The third term
+governs when the ``cfg_clk`` period lies between about 6.1 and 9 ``clk``
+periods.
 
 The lengths come from the register-port crossing. A reset of either side
 must outlast one full request and acknowledge round trip, so that the

@@ -345,15 +345,15 @@ Output beat
 Streams
 =======
 
-A beat is transferred on a rising edge of ``clk`` at which valid and ready are both 1. The block holds ``out_valid`` and the other ``out_*`` outputs stable from the cycle ``out_valid`` rises until the beat is transferred. The only exception is ``rst_n``, which drops ``out_valid``.
+A beat is transferred on a rising edge of ``clk`` at which valid and ready are both 1. Only the values at a transfer edge count, so you may change or withdraw a beat that has not been transferred. The block holds ``out_valid`` and the other ``out_*`` outputs stable from the cycle ``out_valid`` rises until the beat is transferred. The only exception is ``rst_n``, which drops ``out_valid``.
 
-The feeder raises ``in_ready`` only when bank 0 of the tile that it is loading is free (``load_ready``), or while it discards the rest of a malformed block. Blocks go to the tiles in rotation (well-formed block b since reset to tile b mod 8). On the output, beats of different tiles interleave in an order that is free. Within a block the beats come in raster order, and the blocks of one tile come out in the order they were accepted.
+The feeder raises ``in_ready`` only when bank 0 of the tile that it is loading is free (``load_ready``), or while it discards the rest of a malformed block. Blocks go to the tiles in rotation (well-formed block b since reset to tile b mod 8). On the output, beats of different tiles interleave in an order that is free. Within a block the beats come in raster order, and the blocks of one tile come out in the order they were accepted. With ``out_ready`` at 1, its tile idle and no other tile sending, the last output beat of a block is transferred at most 4,310 ``clk`` cycles after its last input beat. That is the tile's bound of 4,300 cycles a block, up to 6 cycles in the feeder and 4 in the collector.
 
 
 Register map
 ============
 
-Data is 16 bits. Bits that a register does not use read 0, and writes to them are ignored. Reads have no side effects. All registers are in the ``clk`` domain and are reset by ``rst_n`` only. ``BLOCKS`` is present from release 1.1 on.
+Data is 16 bits. Bits that a register does not use read 0, and writes to them are ignored. Reads have no side effects. A read is performed at the rising ``clk`` edge that loads the read-data hold register (step 3 of the crossing), and it returns the values that the registers held just before that edge. All registers are in the ``clk`` domain and are reset by ``rst_n`` only. ``BLOCKS`` is present from release 1.1 on.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +382,8 @@ Data is 16 bits. Bits that a register does not use read 0, and writes to them ar
    * - 0x3
      - ``STATUS``
      - ro
-     - [7:0] ``load_ready`` of tiles 7 to 0 (bank 0 free), [8] feeder discarding
-     - live, 0x00FF when idle after reset
+     - [7:0] ``load_ready`` of tiles 7 to 0 (bank 0 free), [8] feeder discarding. A tile's bit reads 0 from the 13th ``clk`` edge after the last beat of its block is accepted, and is 1 again by the cycle in which that block's first output beat is offered.
+     - 0x00FF when idle after reset
    * - 0x4
      - ``ERRORS``
      - rw
@@ -547,7 +547,7 @@ The feeder counts the beats of the block it is loading from 0 to ``BEATS_PER_BLO
      - The first accepted beat is taken as beat 0 of tile 0, so the rest of the block ends with an early ``in_last`` and is dropped. The next block is loaded normally.
      - 1 (counted from its reset value)
 
-``ERRORS`` stays at 0xFFFF once it is there. If a block is dropped in the same ``clk`` cycle as a write to ``ERRORS`` is performed, the order is free, and ``ERRORS`` reads 0 or 1 afterwards. In general, a read returns the values of the ``clk`` cycle in which it is performed, and an event in that same cycle may or may not be included. ``BLOCKS`` has a fixed order instead, given below.
+``ERRORS`` counts a drop at the beat that drops the block: the beat with the early ``in_last``, or beat ``BEATS_PER_BLOCK`` - 1 without it. A read performed at the fourth ``clk`` edge after that beat, or later, includes it. ``ERRORS`` stays at 0xFFFF once it is there. If a block is dropped in the same ``clk`` cycle as a write to ``ERRORS`` is performed, the order is free, and ``ERRORS`` reads 0 or 1 afterwards.
 
 Delivered blocks
 ----------------
@@ -556,7 +556,7 @@ Delivered blocks
 
 A dropped (malformed) block produces no output beat and never reaches ``BLOCKS``, and neither does a block lost in a reset. Once the output is idle, ``BLOCKS`` therefore equals the number of well-formed blocks accepted since ``rst_n`` (modulo 65,536), whatever malformed input came between them.
 
-A read samples ``BLOCKS`` at the rising ``clk`` edge that loads the read-data hold register (step 3 of the crossing). The count follows the output two edges late, so a last beat counts for a read as follows:
+The count follows the output two edges late, so a last beat counts for a read as follows:
 
 =======================================================  ============================
 Last beat transferred at                                 The read returns
@@ -594,7 +594,7 @@ If ``cfg_rst_n`` asserts while a request is in flight, ``cfg_ack`` falls (or doe
 Reset in mid-traffic
 --------------------
 
-``rst_n`` takes effect a few ``clk`` cycles after it falls, through its synchronizer and the reset pipeline. Beats transferred on ``in_*`` or ``out_*`` before then are normal transfers. From then until the ``clk`` domain has left reset, ``in_ready`` and ``out_valid`` are 0. Every block in flight is lost, and no further beat of those blocks appears. The feeder starts again at word 0 of tile 0, and the settings, ``ERRORS`` and ``BLOCKS`` have their reset values. ``cfg_rst_n`` alone does not disturb the pixel streams, the settings or ``BLOCKS``.
+``rst_n`` takes effect through its synchronizer and the reset pipeline. Beats transferred on ``in_*`` or ``out_*`` at the first five rising ``clk`` edges after ``rst_n`` falls are normal transfers, and one may still be transferred at the sixth when the synchronizer takes ``rst_n`` one edge late. From the seventh edge until the ``clk`` domain has left reset, ``in_ready`` and ``out_valid`` are 0. Every block in flight is lost, and no further beat of those blocks appears. The feeder starts again at word 0 of tile 0, and the settings, ``ERRORS`` and ``BLOCKS`` have their reset values. ``cfg_rst_n`` alone does not disturb the pixel streams, the settings or ``BLOCKS``.
 
 First access after a reset
 --------------------------

@@ -294,7 +294,7 @@ Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has 
 Minimum length
 --------------
 
-Each reset must be held low for at least 64 cycles of ``clk`` and at least 10 cycles of ``cfg_clk``, with both clocks running. At nominal frequencies that is 60.2 ns (64 x 0.941 ns), and the ``clk`` count governs.
+Each reset must be held low for at least 64 cycles of ``clk``, at least 10 cycles of ``cfg_clk``, and at least 9 cycles of ``clk`` plus 9 of ``cfg_clk``, with both clocks running. At nominal frequencies that is 60.2 ns (64 x 0.941 ns), and the ``clk`` count governs. The third term governs when the ``cfg_clk`` period lies between about 6.1 and 9 ``clk`` periods.
 
 The length is set by the register-port crossing. A reset of either side must outlast one full request and acknowledge round trip, so that the other side has finished its half and the crossing is idle when the reset ends (DR-10). A ``dre_sync`` output follows its input within three cycles of its own clock, and the round trip synchronizes four times:
 

@@ -132,7 +132,8 @@ threads, nothing by hand:
   chains, the four-state reset on both final netlists, the layout reports
   (floorplan 33 of 33 rules, SLVT 1.2% of 187,915 cells), the timing
   reports (port registers within 22.2 ps at SS), flat timing (setup +5.4 ps
-  at SS; its worst top hold path +13.7 ps, inside the tiles +24.5 ps), the
+  at SS; hold at SS +13.7 ps on its worst top path and +24.5 ps inside the
+  tiles, at FF +4.1 ps and +12.1 ps), the
   views and their check.
 
 Timeline of E: the tile from 15:07 to its views at 16:05, the top from

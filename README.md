@@ -69,13 +69,14 @@ register of a path that has no logic to slow, and the ECO stage repairs
 slew with a 10% margin: hold at FF is +4.1 ps (release 1.0: +2.3 ps) and
 the worst data pin slew 297.5 ps against 320 ps.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 adds the read-only register `BLOCKS` at address 0x6: the number
-of stripe blocks whose last output beat has been transferred on `out_*`
-since `rst_n`, wrapping from 0xFFFF to 0 (the Hureaulite-DRE interface,
-sections Register map and Delivered blocks). It is a functional ECO on
-release 1.0.1's top, built by `make` without changing the frozen design:
+Release 1.1 is commit 9092304 (tag `release-1.1`). It adds the read-only
+register `BLOCKS` at address 0x6: the number of stripe blocks whose last
+output beat has been transferred on `out_*` since `rst_n`, wrapping from
+0xFFFF to 0 (the Hureaulite-DRE interface, sections Register map and
+Delivered blocks). It is a functional ECO on release 1.0.1's top, which
+`make` at that commit builds without changing the frozen design:
 
 - `eco/blocks/rtl.patch` and `bench.patch` hold the RTL and testbench
   change; `make eco-source` applies them to a copy under
@@ -92,13 +93,6 @@ release 1.0.1's top, built by `make` without changing the frozen design:
   `[frozen]` table (ports, pins, pin order, outline and placement of
   release 1.0.1; the 47 removed cells excepted by name) and goals on the
   frozen figures, whose bounds the R18 record justifies.
-- The bench's `+test=blocks` checks `BLOCKS` after a run of blocks, with
-  dropped blocks in the stream, after `rst_n` alone in mid-traffic,
-  across `cfg_rst_n` alone, and on reads timed at each `clk` edge around
-  a last beat's transfer, against the model. The wrap from 0xFFFF to 0 is
-  checked by a bench of the counting module alone, `make
-  eco-count-bench`: 160,000 cycles without a reset, most of them last-beat
-  transfers, so the count wraps, with `BLOCKS` checked on every cycle.
 
 R17 ([runs/r17-blocks-eco.rst](runs/r17-blocks-eco.rst)) built the ECO on
 R16's database: 213 cells added, 47 removed, none moved or resized, 0
@@ -106,22 +100,46 @@ router violations. R18
 ([runs/r18-blocks-signoff.rst](runs/r18-blocks-signoff.rst)) signed that
 layout off: `signoff run signoff/dre_blocks.toml` ended in SIGNOFF PASS
 (30 checks, 31 with the release bars; equivalence proved all 6,584
-registers against the patched synthesis), and the own checks passed on it (scan shift through all 17
-chains, four-state reset, flat timing, the floorplan, scan and Vt
-reports, the views and their check). Setup +5.9 ps at SS, hold +4.1 ps
-at FF, drop 1.62% and 1.44%, 194.97 mW: the released top's figures within
-0.5 ps and 0.03 mW.
+registers against the patched synthesis), and the own checks passed on
+it. Setup +5.9 ps at SS, hold +4.1 ps at FF, drop 1.62% and 1.44%,
+194.97 mW: the released top's figures within 0.5 ps and 0.03 mW.
 
-Not done yet: `make release` from a clean checkout, which now builds and
-judges the ECO level too, and the tag `release-1.1` on the commit that it
-builds.
+@@R19@@
+
+The ECO's scripts and patches (`eco/blocks/`, `flow/eco/`, `flow/eco.mk`,
+`signoff/dre_blocks.toml`, `tests/eco_patch.sh` and the cases in
+`tests/cases/eco_patch` and `tests/cases/eco_frozen_except`) stay in the
+tree for release 1.1. They run at commit 9092304 (tag `release-1.1`),
+where `make`, `make test` and `make release` use them; from the next
+layout on, `make` and CI no longer do.
+
+## Next layout (not yet built)
+
+Since release 1.1 the RTL and constraints hold these changes, which need a
+new layout of the top:
+
+- `BLOCKS` is part of the RTL (`rtl/dre_block_count.sv`), and its bench
+  test (`+test=blocks`) part of the testbench.
+@@MENDS@@
+- The tile's timing views (`sdc/dre_tile_views.sdc`) set no output load,
+  as the top's do. With 5 fF on every output, each clock-to-output entry
+  of the tile's Liberty was slower than the real load makes it, and the
+  top added its own wires again, so paths from tile outputs were timed
+  late at the top: pessimistic for setup and optimistic for hold. The
+  tile's layout does not change.
+
+`make signoff` at this commit builds the tile and a new top from this RTL
+and judges both. That layout has not been built yet, so nothing in
+Targets and results below comes from it, and the design as it stands here
+is not signed off. Release 1.1 is the signed-off layout.
 
 ## Targets and results
 
 The figures come from R16 at commit 4298439 (release 1.0.1), from `signoff
-run` unless the row says otherwise. The RTL is frozen at commit 69d5690,
-with one change since (the tiles' scan chains in `rtl/dre.sv`, commit
-1f1ffdc).
+run` unless the row says otherwise. That layout's RTL was frozen at commit
+69d5690, with one change since (the tiles' scan chains in `rtl/dre.sv`,
+commit 1f1ffdc). The RTL at this commit differs from it (see Next layout),
+and its layout is not built yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -143,7 +161,7 @@ with one change since (the tiles' scan chains in `rtl/dre.sv`, commit
 | SLVT share | at most 28% | tile 1.3%; top 0.5%; whole design 1.2% | R16, own Vt report |
 | Placed cells | about 204,000 | 187,915 (8 x 20,821 tile cells and 21,347 top cells) | R16 |
 | Register-file read slack | reported per corner | +342.0 ps SS, +508.5 ps TT, +605.6 ps FF; hold +33.9 ps FF | R16, own report |
-| Flat timing | confirms each level's own | passes: setup +5.4 ps at SS; hold at FF +13.7 ps on the worst top path it reports, +24.5 ps inside the tiles | R16, own report |
+| Flat timing | confirms each level's own | passes: setup +5.4 ps at SS; hold at FF +4.1 ps on the worst top path it reports, +12.1 ps inside the tiles, +12.4 ps from tile outputs to the top | R16, own report |
 | Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R16 |
 | Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R16 |
 | Bank read | at most 5 cycles | 3 cycles on every read, checked by `tb/bank_reads.sh` (CI) | R09 |
