@@ -141,9 +141,10 @@ module dre_feeder
     end
   end
 
-  // The beat in the input registers is not known when in_ready is computed,
-  // so the block may end with it. Ready then also needs the next tile.
-  assign at_end = !discard_next && (count_next == LAST_BEAT);
+  // A beat may still be taken at the coming edge, unseen when in_ready is
+  // computed, and the block may end with it. Ready then also needs the next
+  // tile. While in_ready is 0 no beat is taken at that edge.
+  assign at_end = in_ready && !discard_next && (count_next == LAST_BEAT);
   assign tile_after = tile_next + 1'b1;
   assign in_ready_next = discard_next || (ready_seen[tile_next] && (!at_end || ready_seen[tile_after]));
 

@@ -37,6 +37,11 @@ module dre_tb;
   localparam int CFG_TIMEOUT_CYCLES = 400;
   localparam int WATCHDOG_CYCLES = 250000;
 
+  // While the feeder loads a block its tile is free, and every beat after the block's first
+  // is taken within this many clk cycles of being offered. Only a last beat offered after a
+  // cycle with in_valid at 0 may wait, for one cycle.
+  localparam int LOADING_BEAT_CYCLES = 1;
+
   // cases written by the reference model
   localparam int CASE_COUNT = 17;
   localparam int CASE_DEFAULTS = 0;
@@ -76,6 +81,7 @@ module dre_tb;
   typedef struct packed {
     logic [IN_BEAT_BITS-1:0] data;
     logic last;
+    logic pause;
   } in_item_t;
   in_item_t in_queue [$];
   int in_gap_percent = 0;
@@ -102,6 +108,9 @@ module dre_tb;
   logic [OUT_BEAT_BITS+4:0] held_output = '0;
   longint in_stall_cycles = 0;
   longint lost_beats = 0;
+  int held_beat_cycles = 0;
+  int held_beat_max = 0;
+  int held_beats = 0;
 
   // cfg-side bookkeeping
   int cfg_rst_low_cycles = 0;
@@ -240,6 +249,23 @@ module dre_tb;
         in_stall_cycles++;
       end
 
+      // check the wait of a beat after the first of the block being loaded
+      if (in_valid && in_ready !== 1'b1 && rst_n && board.assembly_count > 0 && !board.discarding) begin
+        held_beat_cycles++;
+        if (held_beat_cycles == 1) begin
+          held_beats++;
+        end
+        if (held_beat_cycles > held_beat_max) begin
+          held_beat_max = held_beat_cycles;
+        end
+        if (held_beat_cycles == LOADING_BEAT_CYCLES + 1) begin
+          fail($sformatf("beat %0d of block %0d offered for %0d cycles without in_ready while its tile loads it",
+            board.assembly_count, board.blocks_completed, held_beat_cycles));
+        end
+      end else begin
+        held_beat_cycles = 0;
+      end
+
       // check that the input opens after a reset
       if (board.ready_watch && rst_n) begin
         if (in_ready === 1'b1) begin
@@ -265,7 +291,12 @@ module dre_tb;
       void'(in_queue.pop_front());
     end
     if (!in_valid || accepted_in) begin
-      if (in_queue.size() != 0 && tb_random::below(100) >= in_gap_percent) begin
+      if (in_queue.size() != 0 && in_queue[0].pause) begin
+        // one cycle with in_valid at 0 before this beat
+        in_queue[0].pause = 1'b0;
+        in_valid <= 1'b0;
+        in_last <= 1'b0;
+      end else if (in_queue.size() != 0 && tb_random::below(100) >= in_gap_percent) begin
         in_valid <= 1'b1;
         in_data <= in_queue[0].data;
         in_last <= in_queue[0].last;
@@ -450,6 +481,7 @@ module dre_tb;
     for (int beat = 0; beat < count; beat++) begin
       item.data = beats.beat[beat % BEATS_PER_BLOCK];
       item.last = beat == last_at;
+      item.pause = 1'b0;
       in_queue.push_back(item);
     end
   endfunction
@@ -463,6 +495,12 @@ module dre_tb;
 
   function automatic void send_block(input block_data beats);
     send_beats(beats, BEATS_PER_BLOCK, BEATS_PER_BLOCK - 1);
+  endfunction
+
+  // a block whose last beat follows one cycle with in_valid at 0
+  function automatic void send_block_paused(input block_data beats);
+    send_block(beats);
+    in_queue[in_queue.size() - 1].pause = 1'b1;
   endfunction
 
   function automatic block_data new_block(input pattern_t pattern, input int weight);
@@ -739,6 +777,7 @@ module dre_tb;
   // out_ready low for thousands of cycles with two tiles in iteration 4
   task automatic test_stall();
     int waited;
+    write_under_stall();
     $display("stall: long out_ready stalls with two tiles mid-block");
     set_traffic(READY_HIGH, 100, 0);
     send_case(CASE_STEP3);
@@ -775,37 +814,57 @@ module dre_tb;
     ready_mode = READY_HIGH;
     wait_drained(30000);
     $display("stall: %0d blocks checked", board.blocks_checked);
-    write_under_stall();
   endtask
 
-  // Fill every tile and then every bank 0 with out_ready low, so that eight blocks wait for
-  // iteration 1. A write made then must not reach any of the sixteen blocks.
+  // From reset on with out_ready low, fill every tile and then every bank 0, so that eight
+  // blocks wait for iteration 1: each tile loads block b, stalls in iteration 4 and then loads
+  // block b + 8. Each last beat follows one cycle with in_valid at 0 and is taken while its
+  // tile is free. The first beat of block 2 * TILES then waits for tile 0 with in_ready at 0.
+  // A write made then must not reach any of the sixteen blocks, and that block takes it.
   task automatic write_under_stall();
     localparam int BLOCKS = 2 * TILES;
+    localparam int HOLD_CYCLES = 200;
     settings_t old_settings;
     settings_t new_settings;
     int first_block;
     int checked;
+    int rises;
     logic [15:0] data;
     old_settings = '{threshold: 12'd40, step: 2'd3, bypass: 1'b0};
     new_settings = '{threshold: 12'd300, step: 2'd0, bypass: 1'b0};
+    ready_mode = READY_LOW;
     wait_input_idle(20000);
     set_settings(old_settings);
     first_block = board.blocks_completed;
     checked = board.blocks_checked;
-    $display("stall: %0d blocks with out_ready low, then a THRESHOLD and STEP write", BLOCKS);
-    ready_mode = READY_LOW;
-    wait_cycles(4);
-    send_blocks(BLOCKS, 0);
+    $display("stall: %0d blocks with out_ready low, a cycle with in_valid at 0 before each last beat, then a THRESHOLD and STEP write", BLOCKS + 1);
+    /* verilator unroll_disable */
+    for (int block = 0; block <= BLOCKS; block++) begin
+      send_block_paused(new_block(PATTERN_RANDOM, -1));
+    end
     wait_blocks(first_block + BLOCKS, 20000);
-    wait_cycles(40);
+
+    // the next block waits for tile 0
+    rises = 0;
+    repeat (HOLD_CYCLES) begin
+      @(posedge clk);
+      if (in_ready === 1'b1) begin
+        rises++;
+      end
+    end
     cfg_read(ADDR_STATUS, data);
-    if (data[TILES-1:0] !== '0) begin
+    if (data !== 16'h0000) begin
       fail($sformatf("stall: STATUS reads %04h with a block waiting in every bank 0", data));
+    end
+    if (rises != 0 || !in_valid || board.blocks_completed != first_block + BLOCKS || board.assembly_count != 0) begin
+      fail($sformatf("stall: %0d blocks and %0d beats accepted, in_ready 1 in %0d of %0d cycles with the next block offered",
+        board.blocks_completed - first_block, board.assembly_count, rises, HOLD_CYCLES));
     end
     if (board.blocks_checked != checked || out_ready !== 1'b0) begin
       fail("stall: output moved before the write");
     end
+    $display("stall: %0d blocks accepted, %0d beats waited after the first of their block, at most %0d cycles",
+      board.blocks_completed - first_block, held_beats, held_beat_max);
 
     // write, then release the output
     set_settings(new_settings);
@@ -817,6 +876,7 @@ module dre_tb;
     for (int block = 0; block < BLOCKS; block++) begin
       check_block_settings(first_block + block, old_settings, "stall");
     end
+    check_block_settings(first_block + BLOCKS, new_settings, "stall");
     $display("stall: %0d blocks checked", board.blocks_checked);
   endtask
 
@@ -1208,6 +1268,7 @@ module dre_tb;
     beats = new_block(PATTERN_RANDOM, -1);
     item.data = beats.beat[0];
     item.last = 1'b1;
+    item.pause = 1'b0;
     for (int beat = 0; beat < 65537; beat++) begin
       in_queue.push_back(item);
     end
@@ -1839,6 +1900,10 @@ module dre_tb;
     check_blocks("at the end of the run");
     $display("bench: %0d blocks and %0d beats checked, %0d register transfers, %0d dropped blocks, %0d beats taken during reset",
       board.blocks_checked, board.beats_checked, cfg_transfers, board.drops_total, lost_beats);
+    if (held_beats != 0) begin
+      $display("bench: %0d beats after the first of their block waited, at most %0d cycles (bound %0d)",
+        held_beats, held_beat_max, LOADING_BEAT_CYCLES);
+    end
     if (bank_reads_checked + bank_reads_skipped != 0) begin
       $display("bench: %0d bank reads captured %0d cycles after their request, %0d near a reset not judged",
         bank_reads_checked, BANK_READ_CYCLES, bank_reads_skipped);
@@ -1864,6 +1929,10 @@ module dre_tb;
       period_ns = 0.941;
     end
     tb_random::seed(seed);
+    // the stall run starts with out_ready at 0 from reset on
+    if (test_name == "stall") begin
+      ready_mode = READY_LOW;
+    end
     clk_high = $floor(period_ns * 500.0) / 1000.0;
     clk_low = period_ns - clk_high;
     cfg_phase = 0.2 + 0.001 * tb_random::below(4600);
