@@ -25,6 +25,7 @@ module dre_cfg_port
 
   logic xack_sync;
   logic loaded;
+  logic held;
   logic start;
 
   dre_sync u_xack_sync (
@@ -46,21 +47,28 @@ module dre_cfg_port
     end
   end
 
-  // raise xreq a cycle after the load, finish on xack
+  // Raise xreq a cycle after the load and finish on xack. Acknowledge only
+  // while the request that started the crossing is still held, because the
+  // top's cfg_rst_n reaches this port two edges late and a request dropped for
+  // it in that time must not pass its ack to the next request.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       loaded <= 1'b0;
+      held <= 1'b0;
       xreq <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       loaded <= start;
+      held <= start || (held && cfg_req);
       if (loaded) begin
         xreq <= 1'b1;
       end else if (xreq && xack_sync) begin
         xreq <= 1'b0;
-        cfg_ack <= 1'b1;
-        cfg_rdata <= hold_rdata;
+        if (held && cfg_req) begin
+          cfg_ack <= 1'b1;
+          cfg_rdata <= hold_rdata;
+        end
       end else if (cfg_ack && !cfg_req) begin
         cfg_ack <= 1'b0;
       end

@@ -33,6 +33,10 @@ module dre_tb;
   localparam int ACK_HOLD_CLK_CYCLES = 4;
   localparam int ACK_HOLD_CFG_EDGES = 2;
 
+  // A request reaches clk and its answer returns through a two-flop synchronizer
+  // each way, so cfg_ack rises no sooner than the fourth edge that samples cfg_req at 1.
+  localparam int ACK_MIN_REQ_EDGES = 4;
+
   // bench limits
   localparam int CFG_TIMEOUT_CYCLES = 400;
   localparam int WATCHDOG_CYCLES = 250000;
@@ -109,6 +113,7 @@ module dre_tb;
   bit cfg_settled_previous = 1'b0;
   bit cfg_ack_previous = 1'b0;
   bit cfg_req_previous = 1'b0;
+  int cfg_req_edges = 0;
   int acks_this_request = 0;
   int cfg_transfers = 0;
 
@@ -307,22 +312,28 @@ module dre_tb;
         fail("cfg_ack is unknown");
       end
 
-      // check the four-phase handshake
-      // A requester reset together with the port may drop cfg_req before the reset acts.
-      if (cfg_ack === 1'b1 && !cfg_ack_previous && cfg_rst_n) begin
+      // Check the four-phase handshake. cfg_ack rises only for a request that
+      // has been held long enough, also while cfg_rst_n is low. A request held
+      // through cfg_rst_n is served again after it, so acks are counted only
+      // while cfg_rst_n is high.
+      if (cfg_ack === 1'b1 && !cfg_ack_previous) begin
         if (!cfg_req_previous) begin
           fail("cfg_ack rose without cfg_req");
+        end else if (cfg_req_edges < ACK_MIN_REQ_EDGES) begin
+          fail($sformatf("cfg_ack rose at edge %0d of cfg_req, before a round trip of the crossing", cfg_req_edges));
         end
-        if (acks_this_request != 0) begin
-          fail("one request acknowledged twice");
+        if (cfg_rst_n) begin
+          if (acks_this_request != 0) begin
+            fail("one request acknowledged twice");
+          end
+          if (!rst_n && ($realtime - rst_fall_time) > ACK_IN_RESET_NS) begin
+            fail("request acknowledged while the clk domain is in reset");
+          end
+          if ($isunknown(cfg_rdata)) begin
+            fail("cfg_rdata is unknown with cfg_ack");
+          end
+          acks_this_request++;
         end
-        if (!rst_n && ($realtime - rst_fall_time) > ACK_IN_RESET_NS) begin
-          fail("request acknowledged while the clk domain is in reset");
-        end
-        if ($isunknown(cfg_rdata)) begin
-          fail("cfg_rdata is unknown with cfg_ack");
-        end
-        acks_this_request++;
       end
       if (cfg_ack !== 1'b1 && cfg_ack_previous && cfg_req_previous && cfg_rst_low_cycles == 0 && cfg_rst_n) begin
         fail("cfg_ack dropped while cfg_req was still 1");
@@ -331,6 +342,7 @@ module dre_tb;
     if (cfg_req && !cfg_req_previous) begin
       acks_this_request = 0;
     end
+    cfg_req_edges = cfg_req ? cfg_req_edges + 1 : 0;
     cfg_ack_previous = cfg_ack === 1'b1;
     cfg_req_previous = cfg_req;
     cfg_settled_previous = cfg_settled;
@@ -1526,6 +1538,9 @@ module dre_tb;
       fail($sformatf("THRESHOLD read raised inside rst_n returns %04h, expected the reset value 0020", data));
     end
     cfg_expect(ADDR_STEP, 16'h0000, "STEP after a read raised inside rst_n");
+
+    // cfg_rst_n over a read that the requester drops
+    abandoned_read_sweep();
     $display("reset: %0d blocks checked", board.blocks_checked);
   endtask
 
@@ -1584,6 +1599,168 @@ module dre_tb;
     if (acknowledged && long_reset_released) begin
       $display("reset: handshake done %0.1f ns after rst_n rose", $realtime - release_time);
     end
+  endtask
+
+  // Raise a read of ID after cfg_clk edge 0 and let cfg_rst_n fall between edges
+  // fall_edge and fall_edge + 1. The requester drops the read with the fall or
+  // after the next edge. At the edge where it first samples cfg_ack at 0 after
+  // the drop (delay 1) or one edge later (delay 2) it raises a THRESHOLD access,
+  // which it holds through the reset. The requester samples at the rising edge
+  // and drives 1 ns after it, as a cfg_clk register would, because Verilator can
+  // let a nonblocking assignment made at an edge reach the design at that edge.
+  task automatic abandon_read(input int fall_edge, input realtime offset, input bit write, input bit drop_at_fall, input int delay, inout logic [15:0] threshold);
+    logic [15:0] value;
+    logic [15:0] data;
+    bit acknowledged;
+    bit released;
+    bit reading;
+    int held_edge;
+    int waited;
+    string dropped;
+    string access;
+    string what;
+    value = 16'h0000;
+    access = "read";
+    if (write) begin
+      value = (threshold == 16'h07da) ? 16'h0ffd : 16'h07da;
+      access = "write";
+    end
+    dropped = "after the next edge";
+    if (drop_at_fall) begin
+      dropped = "with the fall";
+    end
+    what = $sformatf("cfg_rst_n %0.1f ns after edge %0d of an ID read dropped %s, THRESHOLD %s raised with delay %0d",
+      offset, fall_edge, dropped, access, delay);
+    acknowledged = 1'b0;
+    released = 1'b0;
+    held_edge = fall_edge + 2;
+
+    // raise the read
+    @(posedge cfg_clk);
+    #(1.0);
+    cfg_req = 1'b1;
+    cfg_we = 1'b0;
+    cfg_addr = ADDR_ID;
+    cfg_transfers++;
+    reading = 1'b1;
+
+    fork
+      begin
+        repeat (fall_edge) @(posedge cfg_clk);
+        #(offset);
+        cfg_rst_n = 1'b0;
+        if (drop_at_fall && reading) begin
+          cfg_req = 1'b0;
+          held_edge = fall_edge;
+          reading = 1'b0;
+        end
+        #(reset_min_ns);
+        cfg_rst_n = 1'b1;
+        released = 1'b1;
+      end
+
+      // requester
+      begin
+        // hold the read until cfg_rst_n falls or cfg_ack comes, then drop it
+        waited = 0;
+        do begin
+          @(posedge cfg_clk);
+          waited++;
+        end while (cfg_rst_n && cfg_ack !== 1'b1);
+        if (cfg_ack === 1'b1 && cfg_rdata !== ID_VALUE) begin
+          fail($sformatf("%s: the read was acknowledged with %04h, not ID", what, cfg_rdata));
+        end
+        if (reading) begin
+          held_edge = waited;
+          reading = 1'b0;
+          #(1.0);
+          cfg_req = 1'b0;
+          @(posedge cfg_clk);
+        end
+
+        // raise the held access once cfg_ack is 0
+        while (cfg_ack !== 1'b0) begin
+          @(posedge cfg_clk);
+        end
+        repeat (delay - 1) @(posedge cfg_clk);
+        #(1.0);
+        cfg_req = 1'b1;
+        cfg_we = write;
+        cfg_addr = ADDR_THRESHOLD;
+        cfg_wdata = value;
+        if (write) begin
+          board.begin_write(ADDR_THRESHOLD, value);
+        end
+        cfg_transfers++;
+
+        // take its acknowledge and finish the handshake
+        waited = 0;
+        do begin
+          @(posedge cfg_clk);
+          waited++;
+        end while (cfg_ack !== 1'b1 && waited < CFG_TIMEOUT_CYCLES);
+        acknowledged = cfg_ack === 1'b1;
+        data = cfg_rdata;
+        #(1.0);
+        cfg_req = 1'b0;
+        if (write) begin
+          board.end_write();
+        end
+        waited = 0;
+        do begin
+          @(posedge cfg_clk);
+          waited++;
+        end while (cfg_ack !== 1'b0 && waited < CFG_TIMEOUT_CYCLES);
+      end
+
+      // A rise of cfg_ack before the reset ends belongs to the read only if the
+      // read was still held at that edge.
+      begin
+        bit previous;
+        previous = 1'b0;
+        for (int edge_index = 1; !released; edge_index++) begin
+          @(posedge cfg_clk);
+          if (cfg_ack === 1'b1 && !previous && edge_index - 1 > held_edge) begin
+            fail($sformatf("%s: cfg_ack rose at edge %0d inside the reset, and the read was last held at edge %0d",
+              what, edge_index - 1, held_edge));
+          end
+          previous = cfg_ack === 1'b1;
+        end
+      end
+    join
+
+    // check the held access
+    if (!acknowledged) begin
+      fail($sformatf("%s: the held access was not acknowledged within %0d cfg_clk cycles", what, CFG_TIMEOUT_CYCLES));
+    end else if (write) begin
+      if (data !== 16'h0000) begin
+        fail($sformatf("%s: cfg_rdata is %04h for the held write, not 0", what, data));
+      end
+      expect_threshold(value, value, $sformatf("after %s", what), data);
+      threshold = data;
+    end else if (data !== threshold) begin
+      fail($sformatf("%s: the held read returns %04h, expected THRESHOLD %04h", what, data, threshold));
+    end
+  endtask
+
+  // place the fall of cfg_rst_n at five cycles around the ack of the read, for
+  // each kind of requester
+  task automatic abandoned_read_sweep();
+    logic [15:0] threshold;
+    int steps;
+    $display("reset: cfg_rst_n over a dropped ID read, THRESHOLD write or read held through it");
+    threshold = 16'h07da;
+    cfg_write(ADDR_THRESHOLD, threshold);
+    steps = 0;
+    /* verilator unroll_disable */
+    for (int fall_edge = 1; fall_edge <= 5; fall_edge++) begin
+      /* verilator unroll_disable */
+      for (int variant = 0; variant < 8; variant++) begin
+        abandon_read(fall_edge, 0.4 + 1.4 * ((fall_edge + variant) % 4), variant[0], variant[1], 1 + variant[2], threshold);
+        steps++;
+      end
+    end
+    $display("reset: %0d dropped reads checked, THRESHOLD ends at %04h", steps, threshold);
   endtask
 
   // minimum resets from a random state and across one transfer
