@@ -554,9 +554,8 @@ Register port
 The port is a four-phase request and acknowledge handshake on ``cfg_clk``.
 You raise ``cfg_req`` with ``cfg_addr``, ``cfg_we`` and ``cfg_wdata``
 stable, the block raises ``cfg_ack`` (with ``cfg_rdata`` valid for a read),
-you drop ``cfg_req`` and the block drops ``cfg_ack``. At nominal
-frequencies ``cfg_ack`` rises about four to six ``cfg_clk`` cycles after
-``cfg_req``.
+you drop ``cfg_req`` and the block drops ``cfg_ack``. Its latency is
+bounded in the Hureaulite-DRE interface, section Register port.
 
 Inside, the request crosses to ``clk`` as a level through a two-flop
 synchronizer and returns the same way. Address, write flag, write data and

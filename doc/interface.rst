@@ -347,7 +347,7 @@ Streams
 
 A beat is transferred on a rising edge of ``clk`` at which valid and ready are both 1. Only the values at a transfer edge count, so you may change or withdraw a beat that has not been transferred. The block holds ``out_valid`` and the other ``out_*`` outputs stable from the cycle ``out_valid`` rises until the beat is transferred. The only exception is ``rst_n``, which drops ``out_valid``.
 
-The feeder raises ``in_ready`` only when bank 0 of the tile that it is loading is free (``load_ready``), or while it discards the rest of a malformed block. Blocks go to the tiles in rotation (well-formed block b since reset to tile b mod 8). On the output, beats of different tiles interleave in an order that is free. Within a block the beats come in raster order, and the blocks of one tile come out in the order they were accepted. With ``out_ready`` at 1, its tile idle and no other tile sending, the last output beat of a block is transferred at most 4,310 ``clk`` cycles after its last input beat. That is the tile's bound of 4,300 cycles a block, up to 6 cycles in the feeder and 4 in the collector.
+The feeder raises ``in_ready`` only when bank 0 of the tile that it is loading is free (``load_ready``), or while it discards the rest of a malformed block. While that tile is free, the feeder takes every beat of its block, the last one included, within one ``clk`` cycle of its being offered, and it raises ``in_ready`` within 6 cycles of the tile's ``load_ready`` rising. Blocks go to the tiles in rotation (well-formed block b since reset to tile b mod 8). On the output, beats of different tiles interleave in an order that is free. Within a block the beats come in raster order, and the blocks of one tile come out in the order they were accepted. With ``out_ready`` at 1, its tile idle and no other tile sending, the last output beat of a block is transferred at most 4,310 ``clk`` cycles after its last input beat. That is the tile's bound of 4,300 cycles a block, up to 6 cycles in the feeder and 4 in the collector.
 
 
 Register map
@@ -424,7 +424,7 @@ The port is a four-phase handshake on ``cfg_clk``:
 3. You drop ``cfg_req``.
 4. The block drops ``cfg_ack``.
 
-You must keep ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` stable while ``cfg_req`` is 1, and you may raise the next request once ``cfg_ack`` is 0. All addresses are acknowledged, mapped or not. The latency is not part of the interface. At nominal frequencies ``cfg_ack`` rises about four to six ``cfg_clk`` cycles after ``cfg_req``.
+You must keep ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` stable while ``cfg_req`` is 1, and you may raise the next request once ``cfg_ack`` is 0. All addresses are acknowledged, mapped or not. At nominal frequencies ``cfg_ack`` rises at most six ``cfg_clk`` cycles after ``cfg_req``, and at most eight for a request raised in the first cycle after ``cfg_rst_n`` rises. ``cfg_ack`` never rises for a request that you have dropped, so you must hold each request until its ``cfg_ack``, except across a ``cfg_rst_n``.
 
 Crossing
 --------
@@ -458,7 +458,7 @@ The request crosses to ``clk`` on a level signal (xreq) and returns on another (
    * - 5
      - ``cfg_clk``
      - Synchronized xack is 1
-     - Load ``cfg_rdata`` from the read-data hold register (0 for a write), raise ``cfg_ack``, drop xreq
+     - Drop xreq. If ``cfg_req`` has stayed 1 since step 1, load ``cfg_rdata`` from the read-data hold register (0 for a write) and raise ``cfg_ack``
    * - 6
      - ``cfg_clk``
      - ``cfg_req`` is 0
@@ -541,7 +541,7 @@ The feeder counts the beats of the block it is loading from 0 to ``BEATS_PER_BLO
      - Dropped. The next beat starts a new block at word 0 of the same tile.
      - +1
    * - No ``in_last`` on beat ``BEATS_PER_BLOCK`` - 1 (late or missing)
-     - Dropped. Every beat up to and including the next beat with ``in_last`` is discarded, with ``in_ready`` at 1 and ``STATUS`` bit 8 at 1. The beat after it starts a new block at word 0 of the same tile.
+     - Dropped. Every beat up to and including the next beat with ``in_last`` is discarded, with ``STATUS`` bit 8 at 1. ``in_ready`` is 1 while the feeder discards, so it takes each of these beats within one ``clk`` cycle of its being offered. The beat after it starts a new block at word 0 of the same tile.
      - +1
    * - A stream that resumes in mid-block after ``rst_n``
      - The first accepted beat is taken as beat 0 of tile 0, so the rest of the block ends with an early ``in_last`` and is dropped. The next block is loaded normally.
@@ -578,7 +578,7 @@ A write to ``STATUS``, ``GEOMETRY``, ``BLOCKS``, ``ID`` or an unmapped address i
 Register access during a reset
 ------------------------------
 
-While the ``cfg_clk`` side is in reset (``cfg_rst_n`` low, and until its synchronizer has released), ``cfg_ack`` stays 0 and no request is taken. A request that you hold through the reset is served after it.
+``cfg_rst_n`` takes effect at the third rising ``cfg_clk`` edge after it falls (the fourth if the synchronizer misses the first). Until then the port works normally, and a request that you still hold may be acknowledged and performed. From then until its synchronizer has released, ``cfg_ack`` stays 0 and no request is taken. A request that you hold through the reset is served after it.
 
 While the ``clk`` side is in reset, a request is taken and crosses, but it is not performed and not acknowledged. It is performed once the ``clk`` side has left reset, on the registers after their reset. A write then stays in the register, and a read returns post-reset values (for example ``THRESHOLD`` reads 0x0020).
 
@@ -601,4 +601,4 @@ First access after a reset
 
 A beat offered with ``in_valid`` in the first cycle after ``rst_n`` rises is held by the sender until ``in_ready`` rises a few cycles later (the synchronizer and the reset pipeline), and it is then accepted as beat 0 of tile 0. ``out_valid`` stays 0 until output is produced. A register request raised then waits for the ``clk`` side, as given above under Register access during a reset.
 
-A request raised in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is served normally. It is acknowledged up to three ``cfg_clk`` cycles later than usual while the synchronizer releases.
+A request raised in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is served normally, with the latency given under Handshake.

@@ -331,7 +331,7 @@ Scan and clock gating
 
 Every functional flip-flop is scanned. The flow swaps the flops for ``SDFHx*`` scan flops and stitches the chains by location, because the stock DFT commands do not serve ASAP7. The tile's RTL has the scan ports, but leaves ``scan_in`` unread and ties ``scan_out`` to 0. The top's RTL connects the tiles' chains, so that a tile's scan pins are driven alike in the RTL and in the layout.
 
-Each tile has four chains of 1,096 to 1,098 flops. The top has 17 chains. Chain k (0 to 15) runs from ``scan_in[k]`` into chain 2(k mod 2) of tile k/2, from that chain's ``scan_out`` into chain 2(k mod 2) + 1 of the same tile, and from there through a strip of top ``clk`` flops under that tile's column, about 408 of them, to ``scan_out[k]``. The strip is stitched by location at placement and reordered by clock net once the tree is built (see Clock trees). Chain 16 holds the 40 ``cfg_clk`` flops alone, so that no chain mixes the two clocks. Every stage inverts, because ``SDFH`` has only ``QN``, and no chain ends on a synchronizer's first stage. Each ``scan_out`` port is driven by a buffer of its own, placed beside the pin when the chains are reordered.
+Each tile has four chains of 1,096 to 1,098 flops. The top has 17 chains. Chain k (0 to 15) runs from ``scan_in[k]`` into chain 2(k mod 2) of tile k/2, from that chain's ``scan_out`` into chain 2(k mod 2) + 1 of the same tile, and from there through a strip of top ``clk`` flops under that tile's column, about 408 of them, to ``scan_out[k]``. The strip is stitched by location at placement and reordered by clock net once the tree is built (see Clock trees). Chain 16 holds the 41 ``cfg_clk`` flops alone, so that no chain mixes the two clocks. Every stage inverts, because ``SDFH`` has only ``QN``, and no chain ends on a synchronizer's first stage. Each ``scan_out`` port is driven by a buffer of its own, placed beside the pin when the chains are reordered.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``dre_clock_gate``, with the test enable (``SE``) on ``scan_en``. OpenSTA passes no clock through an ICG whose test enable is held at 1. ``scan_en`` is therefore left free in the flow's SDC and in the shift sign-off mode (DR-6, DR-9), so that every scan flop, the register file included, is clocked and its scan path is timed and repaired for hold. Only the functional sign-off mode sets ``scan_en`` to 0 by case analysis. The top's flow SDC gives ``scan_en`` the shift mode's 10 ns into ``clk``, because it is held at 0 in functional operation and changes only while the chains shift at 100 MHz, which the shift mode times.
 

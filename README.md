@@ -120,7 +120,20 @@ new layout of the top:
 
 - `BLOCKS` is part of the RTL (`rtl/dre_block_count.sv`), and its bench
   test (`+test=blocks`) part of the testbench.
-@@MENDS@@
+- The feeder takes a block's last beat while the block's tile is free,
+  also after a cycle with `in_valid` at 0 (`rtl/dre_feeder.sv`). Before,
+  such a beat waited until the next tile in rotation was free, which needs
+  the output to move, so a sender that finished a block before letting the
+  output resume could deadlock. The stall run sends blocks with that gap
+  before every last beat, and every run checks that a beat of the block
+  being loaded waits at most one cycle.
+- The register port raises `cfg_ack` only while the request that started
+  the crossing is still held (`rtl/dre_cfg_port.sv`). Before, a request
+  dropped in the two `cfg_clk` edges before `cfg_rst_n` took effect passed
+  its acknowledge to the next request, whose write was then lost. The
+  reset run sweeps that case over 40 phases and orders, and every run
+  checks that `cfg_ack` rises only for a request held through the round
+  trip. The port has one more `cfg_clk` register, 41 on chain 16.
 - The tile's timing views (`sdc/dre_tile_views.sdc`) set no output load,
   as the top's do. With 5 fF on every output, each clock-to-output entry
   of the tile's Liberty was slower than the real load makes it, and the
