@@ -13,9 +13,10 @@ set block [ord::get_db_block]
 set scan_flops [top_swap_scan_flops $block]
 read_sdc $::env(TOP_SDC)
 
-# Hold the collector's output and skid flops beside the out_ready pin while
-# the rest is placed around them. out_ready selects between two flopped
-# beats at each of them and arrives late in the cycle, so its wires to them
+# Hold the collector's output and skid flops, and the block counter's
+# transfer flop, beside the out_ready pin while the rest is placed around
+# them. out_ready selects between two flopped beats at each of them, or
+# gates the transfer, and arrives late in the cycle, so its wires to them
 # must stay short. They are set down in a block of rows 3 um inside the east
 # edge and become movable again for legalization.
 set micron [$block getDbUnitsPerMicron]
@@ -25,7 +26,7 @@ set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($micron)}]
 set out_flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_collector\.(out_(data|tile|first|last|valid)|skid_valid)\M} [$inst getName]] \
+  if {[regexp {^(u_collector\.(out_(data|tile|first|last|valid)|skid_valid)|u_block_count\.last_transfer)\M} [$inst getName]] \
       && [string match SDFH* [[$inst getMaster] getName]]} {
     lappend out_flops $inst
   }
