@@ -121,3 +121,15 @@ the tiles' scan chains to the top's scan ports, because R08's equivalence
 report found the tiles' scan inputs tied to 0 in the RTL and stitched in
 the layout. Functional behaviour with ``scan_en`` at 0 is unchanged, and
 the tiles' RTL is untouched.
+
+After release 1.1 the top's RTL changes again, for the next layout, and
+the tiles' RTL stays untouched:
+
+- ``BLOCKS`` moves from release 1.1's ECO patch into ``rtl/``
+  (``dre_block_count.sv``, commit 3222287).
+- The feeder takes a block's last beat while its tile is free, also after
+  a cycle with ``in_valid`` at 0 (commit 7928188), because the stall run
+  failed with beat 511 of block 15 held while tile 7 was free.
+- The register port raises ``cfg_ack`` only for a request that is still
+  held (commit 516ac50), because the reset run failed with an abandoned
+  read's acknowledge taken by the next request.

@@ -217,25 +217,20 @@ through global placement with its constraint and supply checks, the
 floorplan and scan check of `tests/check_floorplan.tcl` (also on three
 damaged databases, where it must fail), the scan shift and four-state reset
 simulations (each also on a bad input, where it must fail), and `signoff
-run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also on a late capture, where it must fail). For the ECO level it applies the patches (`make eco-source`), runs the counter's own bench through its wrap (`make eco-count-bench`), `signoff run --only lock,design,bench` on `signoff/dre_blocks.toml`, and `tests/eco_patch.sh`, which runs the cone patch generator on a netlist pair of its own and on a bad input, where it must stop. It also checks the `[frozen]` exceptions of `signoff/dre_blocks.toml` against an ECO report that removes the same cells, and against two bad reports, where the check must fail. It ends with the line `N passed, N failed`.
+run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also on a late capture, where it must fail). It also runs the block counter's own bench (`tests/count_bench.sh`): 160,000 cycles without a reset, most of them last-beat transfers, so the count wraps from 0xFFFF to 0, with `BLOCKS` checked on every cycle, and the same bench on a counter that saturates, where it must fail. It ends with the line `N passed, N failed`.
 
     make signoff
 
-builds both levels and the ECO level to GDS and judges each as soon as it
-is built (`flow/signoff.sh`): the tile to its views, then `signoff run
---record` at `dre_tile` and the scan shift through its chains beside the
-top's build; the top to its final database, then `signoff run --record` at
-`dre` (its levels check reads the tile's report) beside the ECO level's
-build, with the top's own checks: the scan shift through every chain, the
-four-state reset simulation on the final netlists, the own reports
+builds both levels to GDS and judges each as soon as it is built
+(`flow/signoff.sh`): the tile to its views, then `signoff run --record` at
+`dre_tile` and the scan shift through its chains beside the top's build,
+on CPUs 8 to 14 (`SIDE_CPUS`); the top to its final database, then
+`signoff run --record` at `dre` (its levels check reads the tile's report)
+with the top's own checks beside it: the scan shift through every chain,
+the four-state reset simulation on the final netlists, the own reports
 (`reports-layout`, `reports-timing`, `reports-flat`) into `runs/reports/`,
-and the views with their check. The ECO level (`signoff/dre_blocks.toml`)
-comes last, with the same own checks on its layout, its reports in
-`runs/reports/dre_blocks/`, and a check that the `[frozen]` exceptions name
-exactly the cells that the ECO removed (`flow/eco/frozen_except.py`).
-While a build runs, the sign-off and own checks beside it run on CPUs 8 to
-14 (`SIDE_CPUS`); the recorded runs take turns, since each rewrites
-`runs/signoff.csv`. `doc/integration.rst` is written last, from the
+and the views with their check. The recorded runs take turns, since each
+rewrites `runs/signoff.csv`. `doc/integration.rst` is written last, from the
 sign-off reports, and names the commit checked out (`INTEGRATION_RUN`
 names the run). A sign-off step passes only on SIGNOFF PASS; the script
 lists every step that failed and exits with 1 if any did; a failed build
@@ -260,12 +255,6 @@ is best made a link to a folder outside the checkout. The top runs on
 eight threads pinned to CPUs 0 to 7 (`TOP_THREADS`, `TOP_CPUS`), the tile
 on `THREADS` (six by default), and the sign-off on six. Results repeat
 only at the same thread counts.
-
-The ECO level's stages follow: `eco-source`, `eco-synth`, `eco-patch` and
-`eco-layout`, with `eco-reports-layout`, `eco-reports-timing`,
-`eco-reports-flat`, `eco-views` and `eco-check-views` for its own checks.
-The ECO's layout took 53 min on R16's database (R17, second run; 45 min of
-it detailed routing), and its sign-off run 31 min (R18).
 
 Before the ECO level, on this machine's 15 cores, `make release` took 4 h 34 min alone (R14):
 the tile to its views 63 min, the top to its final database 1 h 52 min,
@@ -305,18 +294,20 @@ The views of release 1.0.1 are these files under `build/`:
 | Constraints | `build/dre_tile/handoff/dre_tile_{func,shift}.sdc` | `build/dre/views/dre_{func,shift}.sdc` |
 | Databases | `build/dre_tile/final.odb` | `build/dre/final.odb` |
 
-The ECO level's views, the top's views of release 1.1, are written by
-`make eco-views` into `build/eco/dre/views` under the same names, from
-`build/eco/dre/final.odb`, and checked by `make eco-check-views`; its
-databases are `build/eco/dre/final.{odb,def,v,spef,gds}`. Its tile is
-release 1.0.1's. The tile's pin order and the top floorplan are in
+The top's views of release 1.1 are the ECO level's. At commit 9092304
+(tag `release-1.1`) `make eco-views` writes them into `build/eco/dre/views`
+under the same names, from `build/eco/dre/final.odb`, and `make
+eco-check-views` checks them; the databases are
+`build/eco/dre/final.{odb,def,v,spef,gds}`. Its tile is release 1.0.1's,
+and so are the tile's views, which at that commit still carry the 5 fF
+output load. The tile's pin order and the top floorplan are in
 [doc/integration.rst](doc/integration.rst).
 The kit has one set of extraction rules, so one SPEF serves every corner.
 
 ## Sign-off status
 
 A miss that the sign-off does not pass stands in `signoff/pending`, one
-row for each, with its figure and its cause. The file is empty at release
-1.0.1. The own checks that `signoff` does not make are listed above with
+row for each, with its figure and its cause. The file is empty at releases
+1.0.1 and 1.1. The next layout has not been judged yet. The own checks that `signoff` does not make are listed above with
 their results, and their reports in `runs/reports/` name the database they
 read.
