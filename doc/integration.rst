@@ -19,15 +19,14 @@ and every placed cell of release 1.0.1 are unchanged, 47 cells of the old
 read multiplexer are removed, and 213 cells are added in free sites. The
 tile is release 1.0.1's, unchanged.
 
-Every figure names the run that produced it: R18 for the top, the ECO
-level signed off on release 1.0.1's build, and R16 for the tile, release
-1.0.1's run. The tables between the markers ``.. generated`` and ``.. end of
-generated`` are written by ``flow/integration_tables.py`` from the views,
-the reports and the sign-off results of those runs, and ``make
-integration-doc`` writes them again after a new run, whose name is set in
-``flow/views.mk`` and whose commit is the one checked out. The tile is
-signed off in release 1.0.1 (commit 4298439), and the ECO level in R18;
-release 1.1's build from a clean checkout is not made yet.
+Every figure names the run that produced it: R19, the ``make release`` of
+release 1.1 from a clean checkout of commit 9092304 (tag ``release-1.1``),
+which built and signed off the tile, the top and the ECO level. The
+tables between the markers ``.. generated`` and ``.. end of generated``
+are written by ``flow/integration_tables.py`` from the views, the reports
+and the sign-off results of that run, and ``make integration-doc`` writes
+them again after a new run, whose name is set in ``flow/views.mk`` and
+whose commit is the one checked out.
 
 Views
 =====
@@ -94,9 +93,9 @@ design within the last column.
 ======  ==========  =========  ===========================  =============================  ========================  ===
 Corner  Setup (ps)  Hold (ps)  Latest clock to output (ps)  Earliest clock to output (ps)  Without OCV, within (ps)  Run
 ======  ==========  =========  ===========================  =============================  ========================  ===
-SS      29.6        28.5       33.0                         55.7                           1.8                       R18
-TT      22.0        21.4       24.3                         40.5                           1.3                       R18
-FF      18.0        17.3       19.4                         31.5                           1.0                       R18
+SS      29.6        28.5       33.0                         55.7                           1.8                       R19
+TT      22.0        21.4       24.3                         40.5                           1.3                       R19
+FF      18.0        17.3       19.4                         31.5                           1.0                       R19
 ======  ==========  =========  ===========================  =============================  ========================  ===
 
 .. end of generated views
@@ -351,10 +350,10 @@ each level is judged against its share of 0.5% or 2.5%.
 =============  ====  ===========  =====  =============  =====  =======  ===
 Level          Rail  Static drop  mV     Worst at (um)  Share  Verdict  Run
 =============  ====  ===========  =====  =============  =====  =======  ===
-tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R16
-tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R16
-top, estimate  VDD   1.62%        11.30  279.3, 197.2   2.5%   met      R18
-top, estimate  VSS   1.44%        10.10  356.6, 144.7   2.5%   met      R18
+tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R19
+tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R19
+top, estimate  VDD   1.62%        11.30  279.3, 197.2   2.5%   met      R19
+top, estimate  VSS   1.44%        10.10  356.6, 144.7   2.5%   met      R19
 =============  ====  ===========  =====  =============  =====  =======  ===
 
 .. end of generated drop
@@ -369,8 +368,8 @@ estimate, so it is an estimate too.
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 Level          Corner  Total (mW)  Clock (mW)  Leakage (mW)  Tiles and SRAMs (mW)  Workload (us)  Run
 =============  ======  ==========  ==========  ============  ====================  =============  ===
-tile           TT      9.2         2.99        0.05          none                  15.9           R16
-top, estimate  TT      195.0       9.53        2.10          178.1                 16.0           R18
+tile           TT      9.2         2.99        0.05          none                  15.9           R19
+top, estimate  TT      195.0       9.53        2.10          178.1                 16.0           R19
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 
 .. end of generated power
@@ -391,13 +390,13 @@ only the register port's 40 registers.
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 Level  Clock        Corner  Registers  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)  Run
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
-tile   ``clk``      SS      4390       180.1          193.4      206.7        26.6       R16
-tile   ``clk``      TT      4390       131.3          140.1      148.6        17.2       R16
-tile   ``clk``      FF      4390       104.8          111.0      117.8        13.0       R16
-top    ``clk``      SS      6544       408.1          444.0      471.4        63.3       R18
-top    ``clk``      FF      6544       251.4          273.7      292.8        41.4       R18
-top    ``cfg_clk``  SS      40         50.2           50.5       50.9         0.7        R18
-top    ``cfg_clk``  FF      40         29.5           29.8       30.3         0.8        R18
+tile   ``clk``      SS      4390       180.1          193.4      206.7        26.6       R19
+tile   ``clk``      TT      4390       131.3          140.1      148.6        17.2       R19
+tile   ``clk``      FF      4390       104.8          111.0      117.8        13.0       R19
+top    ``clk``      SS      6544       408.1          444.0      471.4        63.3       R19
+top    ``clk``      FF      6544       251.4          273.7      292.8        41.4       R19
+top    ``cfg_clk``  SS      40         50.2           50.5       50.9         0.7        R19
+top    ``cfg_clk``  FF      40         29.5           29.8       30.3         0.8        R19
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 
 .. end of generated clocks
@@ -414,8 +413,8 @@ sign-off limits a register clock pin's slew to 60 ps at TT.
 =====  ====================================  ==========  =========  ===
 Level  Worst register clock slew at TT (ps)  Limit (ps)  Pins over  Run
 =====  ====================================  ==========  =========  ===
-tile   23.013                                60          0 of 4390  R16
-top    27.88                                 60          0 of 6584  R18
+tile   23.013                                60          0 of 4390  R19
+top    27.88                                 60          0 of 6584  R19
 =====  ====================================  ==========  =========  ===
 
 .. end of generated clock slews
@@ -431,12 +430,12 @@ insertion to balance your neighbouring registers against.
 ===========  ======  ====================  ==========================  =================================  ===
 Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers' mean from the pin (ps)  Run
 ===========  ======  ====================  ==========================  =================================  ===
-``clk``      SS      2.59                  19.6                        433.8                              R18
-``clk``      TT      2.77                  12.9                        328.5                              R18
-``clk``      FF      3.05                  9.7                         269.0                              R18
-``cfg_clk``  SS      3.13                  21.2                        39.0                               R18
-``cfg_clk``  TT      3.31                  14.2                        29.8                               R18
-``cfg_clk``  FF      3.58                  10.6                        24.7                               R18
+``clk``      SS      2.59                  19.6                        433.8                              R19
+``clk``      TT      2.77                  12.9                        328.5                              R19
+``clk``      FF      3.05                  9.7                         269.0                              R19
+``cfg_clk``  SS      3.13                  21.2                        39.0                               R19
+``cfg_clk``  TT      3.31                  14.2                        29.8                               R19
+``cfg_clk``  FF      3.58                  10.6                        24.7                               R19
 ===========  ======  ====================  ==========================  =================================  ===
 
 .. end of generated clock pins

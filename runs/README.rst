@@ -60,6 +60,21 @@ R17    ECO level     8bbe91b     BLOCKS ECO on R16's  +5.9    0       +4.1 FF   
 R18    ECO level     52527e7     R17's layout,        +5.9    0       +4.1 FF   0         0      21,513 own cells, 2,136
                                   SIGNOFF PASS                                                   hold buffers (3 new),
                                   (``dre_blocks``)                                               1.62% drop, 194.97 mW
+R19    ``dre_tile``  9092304     release 1.1, make    +17.7   0       +8.4 FF   0         0      20,821 cells, byte-identical
+                                  release, SIGNOFF                                               to R16
+                                  PASS
+R19    ``dre``       9092304     release 1.1, make    +5.4    0       +4.1 FF   0         0      21,347 own cells, final
+                                  release, SIGNOFF                                               layout byte-identical to R16
+                                  PASS
+R19    ECO level     9092304     release 1.1, make    +5.9    0       +4.1 FF   0         0      21,513 own cells, figures
+                                  release, SIGNOFF                                               equal to R18
+                                  PASS
+                                  (``dre_blocks``)
+R20    ``dre``       a1dccdc     next RTL, trial,     +8.7    0       -4.4 FF   0         not    21,597 own cells after the
+                                  routed, stopped in                                      run    clock tree, 2,329 hold
+                                  the ECO stage (the                                             buffers
+                                  flow's extracted
+                                  figures)
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -108,6 +123,12 @@ Records:
 - ``r18-blocks-signoff.rst``: the ECO level of R17 signed off with
   ``signoff/dre_blocks.toml``: the frozen figures and their bounds, before
   and after, the worst paths through the new logic and the own checks.
+- ``r19-release-1.1.rst``: release 1.1, ``make release`` from a clean
+  checkout of 9092304 with the ECO level, and the tile's views written
+  again without an output load.
+- ``r20-next-layout-trial.rst``: a trial of the top from the RTL after
+  release 1.1, the block counter's transfer flop moved beside
+  ``out_ready``, and the stage figures up to the ECO stage.
 
 RTL freeze
 ==========

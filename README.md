@@ -104,7 +104,19 @@ registers against the patched synthesis), and the own checks passed on
 it. Setup +5.9 ps at SS, hold +4.1 ps at FF, drop 1.62% and 1.44%,
 194.97 mW: the released top's figures within 0.5 ps and 0.03 mW.
 
-@@R19@@
+R19 ([runs/r19-release-1.1.rst](runs/r19-release-1.1.rst)) cloned
+commit 9092304 into a folder of its own with an empty `build/` and ran
+`make release` once, end to end, in 5 h 35 min: the tile, the top and the
+ECO level built one after another, each judged with `signoff run
+--release` and the own checks as soon as it was built.
+
+- `dre_tile`: SIGNOFF PASS (28 checks).
+- `dre`: SIGNOFF PASS (30 checks).
+- `dre_blocks`: SIGNOFF PASS (31 checks; record 17 of 17 within 2%).
+
+The tile and the top's final netlist, DEF, SPEF and GDS are
+byte-identical to release 1.0.1's (R16), and the ECO level's figures equal
+R18's.
 
 The ECO's scripts and patches (`eco/blocks/`, `flow/eco/`, `flow/eco.mk`,
 `signoff/dre_blocks.toml`, `tests/eco_patch.sh` and the cases in
@@ -142,9 +154,15 @@ new layout of the top:
   tile's layout does not change.
 
 `make signoff` at this commit builds the tile and a new top from this RTL
-and judges both. That layout has not been built yet, so nothing in
-Targets and results below comes from it, and the design as it stands here
-is not signed off. Release 1.1 is the signed-off layout.
+and judges both. That has not been run yet, so nothing in Targets and
+results below comes from it, and the design as it stands here is not
+signed off. Release 1.1 is the signed-off layout. A trial of the new top
+beside R19 (R20, [runs/r20-next-layout-trial.rst](runs/r20-next-layout-trial.rst))
+moved the block counter's transfer flop beside `out_ready`
+(`flow/top/place.tcl`) and reached detailed routing with 0 violations,
+setup +8.7 ps at SS and hold -4.4 ps at FF on extracted parasitics before
+the ECO stage (release 1.0.1's top: -14.4 ps and -2.1 ps there), and was
+stopped in the ECO stage.
 
 ## Targets and results
 
@@ -256,19 +274,14 @@ eight threads pinned to CPUs 0 to 7 (`TOP_THREADS`, `TOP_CPUS`), the tile
 on `THREADS` (six by default), and the sign-off on six. Results repeat
 only at the same thread counts.
 
-Before the ECO level, on this machine's 15 cores, `make release` took 4 h 34 min alone (R14):
-the tile to its views 63 min, the top to its final database 1 h 52 min,
-the recorded sign-off with the own checks 48 min and the release runs
-51 min, so `make signoff` takes about 3 h 45 min. With a second build
-beside it (R15, R16), the tile took about 60 min and the top 2 h 35 to
-2 h 44 min, about 50 min of it in a second ECO routing session after
-DRT-1231; R16's recorded sign-off with the own checks took 67 min. With the
-sign-off of each level beside the next level's build, `make release`
-takes about the builds' time plus the ECO level's sign-off: a rehearsal
-at commit 53900dc (R18 record) reached the ECO level's sign-off after
-4 h 47 min (tile 56 min, top 2 h 50 min with other runs beside it, ECO
-60 min), so about 5 h 25 min in all; it was stopped before the end, so
-that figure is not yet measured end to end.
+On this machine's 15 cores, `make release` at commit 9092304 (release
+1.1, with the ECO level) took 5 h 35 min end to end (R19): the tile to its
+views 60 min, the top to its final database 2 h 54 min, the ECO level's
+build 58 min, and the ECO level's sign-off with its own checks
+44 min; each earlier level's sign-off ran beside the next build.
+Before the ECO level, `make release` took 4 h 34 min alone (R14): the tile
+63 min, the top 1 h 52 min, the recorded sign-off with the own checks 48
+min and the release runs 51 min.
 
 ## Hand-off views
 
