@@ -58,6 +58,75 @@ while {[llength $nets]} {
 lappend results "out_ready_cells_swapped $swapped"
 puts "eco: $swapped cells behind out_ready swapped to SLVT"
 
+# Move each register whose clock pin hangs on a branch of a clock tree (a
+# net that also drives the tree's buffers) to the nearest leaf buffer on
+# that branch. The tree builder left u_bank_15.sram_addr[7] on a branch of
+# region s3, 50 um from its driver among 15 leaf buffers, and its clock pin
+# took 68.4 ps of slew at TT against the limit of 60 (R21). Both nets are
+# routed again below, and the repairs time the register on its new leaf.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
+    }
+  }
+  return 0
+}
+proc leaf_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set sink [$load getInst]
+      if {[[$sink getMaster] isBlock] || [drives_clock $sink]} { return NULL }
+    }
+    return $net
+  }
+  return NULL
+}
+set clock_touched {}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[drives_clock $inst] && [leaf_net $inst] ne "NULL"} {
+      lappend leaves $inst
+    }
+  }
+  if {![llength $leaves]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best {}
+    set best_distance {}
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set leaf [leaf_net $best]
+    $iterm disconnect
+    $iterm connect $leaf
+    dict set clock_touched [$net getName] $net
+    dict set clock_touched [$leaf getName] $leaf
+    incr moved
+    puts [format "eco: %s moved from branch %s to leaf %s, %.1f um from its buffer" \
+      [[$iterm getInst] getName] [$net getName] [$leaf getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  }
+}
+lappend results "registers_moved_to_leaves $moved"
+
 # Repair setup at SS and then hold at both corners. The hold margin covers
 # the difference between this extraction and sign-off's, and the setup
 # margin keeps hold buffers off the paths that the swap sped up.
@@ -76,7 +145,7 @@ check_placement -verbose
 
 # Drop the wires of every net on a new, moved or resized cell, so that the
 # router connects them again.
-set touched {}
+set touched $clock_touched
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
