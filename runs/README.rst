@@ -75,6 +75,17 @@ R20    ``dre``       a1dccdc     next RTL, trial,     +8.7    0       -4.4 FF   
                                   the ECO stage (the                                             buffers
                                   flow's extracted
                                   figures)
+R21    ``dre_tile``  b758024     next layout, make    +17.7   0       +8.4 FF   0         0      20,821 cells, byte-identical
+                                  signoff, SIGNOFF                                               to R19; views without load
+                                  PASS
+R21    ``dre``       b758024     next layout, make    +14.3   0       +3.7 FF   0         0      22,029 own cells, 2,748
+                                  signoff, SIGNOFF                                               hold buffers, 1.67% drop,
+                                  FAIL (``clocks``:                                              194.70 mW
+                                  one pin's slew)
+R22    ``dre``       ddc653e     R21's build, ECO     not     not     not run   0         not    stages of R21 reused up to
+                                  and final stages    run     run                         run    the route stage
+                                  again, branch
+                                  register moved
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -129,6 +140,10 @@ Records:
 - ``r20-next-layout-trial.rst``: a trial of the top from the RTL after
   release 1.1, the block counter's transfer flop moved beside
   ``out_ready``, and the stage figures up to the ECO stage.
+- ``r21-next-layout-signoff.rst``: ``make signoff`` of the next layout
+  from a clean checkout (R21), its one miss (a register on a clock
+  branch), the failed views check, and the ECO stage's mend run on R21's
+  build (R22).
 
 RTL freeze
 ==========

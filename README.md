@@ -125,7 +125,7 @@ tree for release 1.1. They run at commit 9092304 (tag `release-1.1`),
 where `make`, `make test` and `make release` use them; from the next
 layout on, `make` and CI no longer do.
 
-## Next layout (not yet built)
+## Next layout (built, not signed off)
 
 Since release 1.1 the RTL and constraints hold these changes, which need a
 new layout of the top:
@@ -153,24 +153,48 @@ new layout of the top:
   late at the top: pessimistic for setup and optimistic for hold. The
   tile's layout does not change.
 
-`make signoff` at this commit builds the tile and a new top from this RTL
-and judges both. That has not been run yet, so nothing in Targets and
-results below comes from it, and the design as it stands here is not
-signed off. Release 1.1 is the signed-off layout. A trial of the new top
-beside R19 (R20, [runs/r20-next-layout-trial.rst](runs/r20-next-layout-trial.rst))
-moved the block counter's transfer flop beside `out_ready`
-(`flow/top/place.tcl`) and reached detailed routing with 0 violations,
-setup +8.7 ps at SS and hold -4.4 ps at FF on extracted parasitics before
-the ECO stage (release 1.0.1's top: -14.4 ps and -2.1 ps there), and was
-stopped in the ECO stage.
+The flow gained one step for it: the top's ECO stage moves a register
+whose clock pin hangs on a branch of a clock tree (a net that also drives
+the tree's buffers) to the nearest leaf buffer on that branch
+(`flow/top/eco.tcl`, commit ddc653e).
+
+R21 ([runs/r21-next-layout-signoff.rst](runs/r21-next-layout-signoff.rst))
+ran `make signoff` in a clean checkout of commit b758024, before that
+step:
+
+- `dre_tile`: SIGNOFF PASS (27 checks), setup +17.7 ps at SS, hold
+  +8.4 ps at FF; the tile's layout is byte-identical to release 1.1's.
+- `dre`: SIGNOFF FAIL on one check, `clocks`: the clock pin of
+  `u_bank_15.sram_addr[7]`, which the tree builder left on a branch net
+  50 um from its driver, has 68.4 ps of slew at TT against 60. Every other
+  check passed (28): setup +14.3 ps at SS, hold +3.7 ps at FF, drop
+  1.67% on VDD and 1.54% on VSS, 194.70 mW.
+- Own checks: scan shift on all 17 chains, four-state reset, layout,
+  timing and flat timing reports passed (flat timing: setup +14.3 ps at
+  SS; hold at FF +4.5 ps on the top, +12.1 ps inside the tiles, +21.9 ps
+  from tile outputs to the top); the top registers' clock spread is
+  54.5 ps at SS (aim 60, met); three SRAMs' lead lies outside
+  60 +/- 15 ps. The views check failed on the clock row at SS, where
+  `report_clock_latency` names a tile's clock pin without its insertion
+  as the latest sink; the record explains it.
+
+R22 (same record) ran the ECO and final stages again at commit ddc653e on
+a copy of R21's build; its figures are in the record.
+
+So the design at this commit is not signed off: its layout needs a full
+`make signoff`, and `signoff/pending` holds the clock slew row until one
+passes. Release 1.1 is the signed-off layout. R20
+([runs/r20-next-layout-trial.rst](runs/r20-next-layout-trial.rst)) was a
+trial of the new top beside R19, which moved the block counter's transfer
+flop beside `out_ready` (`flow/top/place.tcl`).
 
 ## Targets and results
 
 The figures come from R16 at commit 4298439 (release 1.0.1), from `signoff
 run` unless the row says otherwise. That layout's RTL was frozen at commit
 69d5690, with one change since (the tiles' scan chains in `rtl/dre.sv`,
-commit 1f1ffdc). The RTL at this commit differs from it (see Next layout),
-and its layout is not built yet.
+commit 1f1ffdc). The RTL at this commit differs from it; its layout (R21,
+see Next layout) is built but not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -321,6 +345,7 @@ The kit has one set of extraction rules, so one SPEF serves every corner.
 
 A miss that the sign-off does not pass stands in `signoff/pending`, one
 row for each, with its figure and its cause. The file is empty at releases
-1.0.1 and 1.1. The next layout has not been judged yet. The own checks that `signoff` does not make are listed above with
+1.0.1 and 1.1. At this commit it holds one row, the clock slew miss of
+R21's top, which stays until a full sign-off of the next layout passes. The own checks that `signoff` does not make are listed above with
 their results, and their reports in `runs/reports/` name the database they
 read.
