@@ -82,10 +82,11 @@ R21    ``dre``       b758024     next layout, make    +14.3   0       +3.7 FF   
                                   signoff, SIGNOFF                                               hold buffers, 1.67% drop,
                                   FAIL (``clocks``:                                              194.70 mW
                                   one pin's slew)
-R22    ``dre``       ddc653e     R21's build, ECO     not     not     not run   0         not    stages of R21 reused up to
-                                  and final stages    run     run                         run    the route stage
-                                  again, branch
-                                  register moved
+R22    ``dre``       ddc653e     R21's build, ECO     +14.6   0       +3.9 FF   0         0      22,029 own cells, 2,748
+                                  and final stages                                               hold buffers, 1.67% drop,
+                                  again, branch                                                  194.70 mW; route stage and
+                                  register moved,                                                before are R21's
+                                  SIGNOFF PASS
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:

@@ -186,13 +186,54 @@ nothing.
 
 R22 ran ``make top-final`` at ddc653e in a clean checkout whose
 ``build/`` is a copy of R21's, so only the ECO and final stages ran again.
-It started at 21:40; its figures are not recorded here yet.
+It ran from 21:39 to 22:50 on CPUs 0 to 7. The ECO stage's first
+session stopped with DRT-1231 on the same scan enable pin as in R21, and
+the second routed the design to 0 violations in 2,025 s (363 nets routed
+again: R21's 361 and the two clock nets). Every stage output up to
+``route.spef`` is R21's byte for byte (``flow/stage_checksums.py``); from
+``eco_placed.odb`` on they differ (``final.gds`` 6809fa966e2b7858).
+
+===============================  ==========  ==========
+Final stage, flow's figure       R21         R22
+===============================  ==========  ==========
+Setup at SS                      +14.3 ps    +14.6 ps
+Hold at FF                       +4.5 ps     +4.0 ps
+Hold swaps                       3           2
+Top registers at SS, min         409.2 ps    417.3 ps
+Top registers at SS, spread      54.5 ps     46.4 ps
+Hold buffers                     2,748       2,748
+===============================  ==========  ==========
+
+The earliest top register clock arrival at SS rose from 409.2 to 417.3
+ps; the moved register is the only one whose clock path changed.
+
+``signoff run --record`` at ``dre`` on R22's final database, started at
+22:51 with 14 jobs while nothing else but the views ran:
+
+::
+
+   PASS  clocks       16 of 16 items passed, 342 s
+   PASS  drc          3 of 3 items passed, 954 s
+   SIGNOFF PASS dre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +14.6 ps at SS, hold +3.9 ps at FF, 194.70 mW, 491,512 um of wire,
+static drop 1.67% on VDD and 1.54% on VSS; the DRC deck ran on 221 of
+1,104 windows. It wrote its 15 figures to ``runs/signoff.csv``, and
+``signoff/pending`` is empty again. It read the tile's report of R21,
+whose tile the flow at ddc653e builds unchanged.
+
+The views were written again and checked (``make views``,
+``tests/check_views.sh``): the same failure as R21's, 11.0 ps in the clock
+row at SS, with the same figures (279.0 and 268.0 ps); the damaged cases
+failed as they must. The other own checks (scan shift, four-state reset,
+layout, timing and flat reports) were not run on R22's layout.
 
 Still open
 ==========
 
-- The next layout is not signed off: R21's top failed ``clocks`` on one
-  register's clock slew, and the mend (R22) has not been judged by a full
-  ``signoff run``. ``signoff/pending`` holds the row.
+- R22's top passed ``signoff run`` on a build that reused R21's stages up
+  to routing, not in one ``make signoff`` from a clean checkout, and the
+  scan shift, four-state reset, layout, timing and flat timing reports
+  were not run on its layout. No release has been made of it.
 - The views check failed on the clock row at SS (above).
 - Three SRAMs' lead on their registers lies outside 60 +/- 15 ps.

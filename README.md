@@ -125,7 +125,7 @@ tree for release 1.1. They run at commit 9092304 (tag `release-1.1`),
 where `make`, `make test` and `make release` use them; from the next
 layout on, `make` and CI no longer do.
 
-## Next layout (built, not signed off)
+## Next layout (built, not released)
 
 Since release 1.1 the RTL and constraints hold these changes, which need a
 new layout of the top:
@@ -178,12 +178,19 @@ step:
   `report_clock_latency` names a tile's clock pin without its insertion
   as the latest sink; the record explains it.
 
-R22 (same record) ran the ECO and final stages again at commit ddc653e on
-a copy of R21's build; its figures are in the record.
+R22 (same record) ran the ECO and final stages again at commit ddc653e
+on a copy of R21's build, so that the register moved to a leaf, and
+`signoff run --record` at `dre` on that layout ended in SIGNOFF PASS (29
+checks): setup +14.6 ps at SS, hold +3.9 ps at FF, drop 1.67% on VDD and
+1.54% on VSS, 194.70 mW; the top registers' clock spread is 46.4 ps at SS
+(flow's final report). The views check fails there as in R21.
 
-So the design at this commit is not signed off: its layout needs a full
-`make signoff`, and `signoff/pending` holds the clock slew row until one
-passes. Release 1.1 is the signed-off layout. R20
+So the layout that `make` builds at this commit has passed `signoff run`
+at both levels (the tile in R21, the top in R22), but not yet in one
+`make signoff` from a clean checkout, and the scan shift, four-state reset
+and own reports were not run on R22's top. It is not released: release
+1.1 is the released layout, and the hand-off views and integration notes
+below are release 1.1's. R20
 ([runs/r20-next-layout-trial.rst](runs/r20-next-layout-trial.rst)) was a
 trial of the new top beside R19, which moved the block counter's transfer
 flop beside `out_ready` (`flow/top/place.tcl`).
@@ -193,8 +200,8 @@ flop beside `out_ready` (`flow/top/place.tcl`).
 The figures come from R16 at commit 4298439 (release 1.0.1), from `signoff
 run` unless the row says otherwise. That layout's RTL was frozen at commit
 69d5690, with one change since (the tiles' scan chains in `rtl/dre.sv`,
-commit 1f1ffdc). The RTL at this commit differs from it; its layout (R21,
-see Next layout) is built but not signed off.
+commit 1f1ffdc). The RTL at this commit differs from it; its layout (R21
+and R22, see Next layout) is built and judged but not released.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -345,7 +352,7 @@ The kit has one set of extraction rules, so one SPEF serves every corner.
 
 A miss that the sign-off does not pass stands in `signoff/pending`, one
 row for each, with its figure and its cause. The file is empty at releases
-1.0.1 and 1.1. At this commit it holds one row, the clock slew miss of
-R21's top, which stays until a full sign-off of the next layout passes. The own checks that `signoff` does not make are listed above with
+1.0.1 and 1.1, and at this commit: R21's one miss (a clock pin's slew)
+passed in R22. The own checks that `signoff` does not make are listed above with
 their results, and their reports in `runs/reports/` name the database they
 read.
