@@ -205,7 +205,7 @@ Hold buffers                     2,748       2,748
 ===============================  ==========  ==========
 
 The earliest top register clock arrival at SS rose from 409.2 to 417.3
-ps; the moved register is the only one whose clock path changed.
+ps; the moved register is the only register whose clock net changed.
 
 ``signoff run --record`` at ``dre`` on R22's final database, started at
 22:51 with 14 jobs while nothing else but the views ran:
