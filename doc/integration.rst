@@ -108,10 +108,11 @@ A view holds one clock-to-output table, the latest path, so for hold at
 your receivers take the earliest output change from the output budget
 (below) rather than from the view. The tile's views keep no OCV either.
 
-The views' clock tree paths give the earliest and the latest clock sink. At
-SS the latest is a tile's clock pin, ahead of the tile's own
-insertion. To balance your tree, use the registers' mean arrival in the
-clock section, not these paths.
+The views' clock tree paths give the earliest and the latest clock sink:
+the clock pins of the top's registers and SRAMs, and the tiles' registers
+at their tile's clock pin plus the tile's own insertion. To balance your
+tree, use the registers' mean arrival in the clock section, not these
+paths.
 
 Outline and pins
 ================

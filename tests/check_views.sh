@@ -72,6 +72,24 @@ check() {
     for clock in clk cfg_clk; do
       grep -A3 "pin(\"$clock\")" "$lib" | grep -q 'clock : true' || problem "dre_$corner.lib: $clock is no clock"
     done
+    # the latest clock sink no earlier than the earliest, for each edge
+    for clock in clk cfg_clk; do
+      local paths=$(awk -v pin="pin(\"$clock\")" '
+        index($0, pin) {inside=1; next}
+        inside && /^    (pin|bus)\(/ {inside=0}
+        inside && /timing_type : (min|max)_clock_tree_path/ {side=($0 ~ /min_/) ? "min" : "max"}
+        inside && side && /cell_(rise|fall)/ {edge=($0 ~ /rise/) ? "rise" : "fall"}
+        inside && side && edge && /values\(/ {gsub(/[^0-9.]/, ""); print side, edge, $0; edge=""}' "$lib")
+      for edge in rise fall; do
+        local early=$(awk -v edge=$edge '$1 == "min" && $2 == edge {print $3}' <<<"$paths")
+        local late=$(awk -v edge=$edge '$1 == "max" && $2 == edge {print $3}' <<<"$paths")
+        if [ -z "$early" ] || [ -z "$late" ]; then
+          problem "dre_$corner.lib: $clock has no $edge clock tree paths"
+        elif ! awk -v early="$early" -v late="$late" 'BEGIN {exit !(late >= early)}'; then
+          problem "dre_$corner.lib: $clock max clock tree path of a $edge edge ($late) below its min ($early)"
+        fi
+      done
+    done
     local tile_lib=$tile_libs/dre_tile_$corner.lib
     missing=$(comm -3 <(lef_signals "$tile_libs/dre_tile.lef") <(lib_pins "$tile_lib") | wc -l)
     [ "$missing" -eq 0 ] || problem "dre_tile_$corner.lib: $missing pins differ from dre_tile.lef"
@@ -237,6 +255,11 @@ damage lost_arc
 edit "$scratch/lost_arc/top/dre_ss.lib" '/pin("out_ready")/,/pin("out_valid")/s/related_pin : "clk"/related_pin : "cfg_clk"/'
 run fail lost_arc 'no setup path' "$scratch/lost_arc/top" "$scratch/lost_arc/tile" "$scratch/lost_arc/tile_libs" \
   "$scratch/lost_arc/report.txt"
+
+damage tree_order
+edit "$scratch/tree_order/top/dre_ss.lib" '/pin("clk")/,/pin("/{/max_clock_tree_path/,/cell_fall/s/values("[0-9.]*")/values("278.96005")/}'
+run fail tree_order 'clk max clock tree path of a rise edge' "$scratch/tree_order/top" "$scratch/tree_order/tile" \
+  "$scratch/tree_order/tile_libs" "$scratch/tree_order/report.txt"
 
 damage off_view
 edit "$scratch/off_view/report.txt" 's/^\(Optimism of the view at TT .*without OCV within \)[0-9.]*/\125.3/'

@@ -82,13 +82,109 @@ proc output_arrival {port edge side} {
   return [get_property [lindex [get_property $end points] end] arrival]
 }
 
-# earliest and latest arrival at any clock sink, as the view counts them
+# Return the load index and the values of one table of a pin's arc in the
+# written view.
+proc view_table {text pin type table} {
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "views: no pin $pin in the view"
+  }
+  set block [string range $text $start end]
+  if {[regexp -indices {\n\s*(?:pin|bus)\(} [string range $block 1 end] next]} {
+    set block [string range $block 0 [lindex $next 0]]
+  }
+  set arc [string first "timing_type : $type;" $block]
+  if {$arc < 0} {
+    error "views: no $type arc on $pin"
+  }
+  set arc [string range $block $arc end]
+  if {[regexp -indices {timing_type} [string range $arc 1 end] next]} {
+    set arc [string range $arc 0 [lindex $next 0]]
+  }
+  set pattern [format {%s\([^)]*\)\s*\{\s*(?:index_1\("([^"]*)"\);\s*)?values\("([^"]*)"\)} $table]
+  if {![regexp $pattern $arc -> index values]} {
+    error "views: no $table on the $type arc of $pin"
+  }
+  return [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
+}
+
+# Interpolate a table at a load, straight past its ends.
+proc at_load {table load} {
+  lassign $table index values
+  if {[llength $index] < 2} {
+    return [lindex $values 0]
+  }
+  set segment 0
+  while {$segment < [llength $index] - 2 && $load > [lindex $index [expr {$segment + 1}]]} {
+    incr segment
+  }
+  set x0 [lindex $index $segment]
+  set x1 [lindex $index [expr {$segment + 1}]]
+  set y0 [lindex $values $segment]
+  set y1 [lindex $values [expr {$segment + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# Earliest and latest arrival at any clock sink from OpenSTA, with the
+# tiles' insertion after their clock pins (report_clock_latency
+# -include_internal_latency), for a rising edge
 proc clock_tree_path {clock} {
-  tee -variable report -quiet [list report_clock_latency -clock $clock -digits 3]
+  tee -variable report -quiet [list report_clock_latency -clock $clock -include_internal_latency -digits 3]
   if {![regexp {(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $report -> early late]} {
     error "views: no latency of $clock"
   }
   return [list $early $late]
+}
+
+# The tile's own insertion after its clock pin, from its view: a dict of
+# min and max, each of rise and fall, in ps
+set tile_file [open $tile_lib]
+set tile_text [read $tile_file]
+close $tile_file
+set tile_insertion {}
+foreach side {min max} {
+  foreach edge {rise fall} {
+    dict set tile_insertion $side $edge [at_load [view_table $tile_text clk ${side}_clock_tree_path cell_$edge] 0]
+  }
+}
+
+# Earliest and latest arrival of each edge of a clock at its sinks, in ps:
+# the clock pins of the registers and SRAMs, and of each tile plus the
+# tile's insertion, as a dict of min and max, each of rise and fall. Walked
+# pin by pin, apart from report_clock_latency.
+proc clock_sinks {clock} {
+  global tile_insertion
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+          lassign $key name corner source
+          if {$name ne $clock} continue
+          set time [expr {$time * 1e12}]
+          if {$cell eq "dre_tile"} {
+            set time [expr {$time + [dict get $tile_insertion $side $edge]}]
+          }
+          if {![dict exists $found $side $source]} {
+            dict set found $side $source $time
+          } else {
+            dict set found $side $source [tcl::mathfunc::$side $time [dict get $found $side $source]]
+          }
+        }
+      }
+    }
+  }
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      if {![dict exists $found $side $edge]} {
+        error "views: no $side $edge arrival of $clock at a sink"
+      }
+    }
+  }
+  return $found
 }
 
 proc measure {inputs outputs clocks} {
@@ -109,6 +205,7 @@ proc measure {inputs outputs clocks} {
   }
   foreach clock $clocks {
     dict set values $clock tree [clock_tree_path $clock]
+    dict set values $clock sinks [clock_sinks $clock]
     dict set values $clock mean [mean_clock_arrival $clock]
   }
   return $values
@@ -140,6 +237,43 @@ set_timing_derate -late 1.0 -net_delay
 set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram_256x128]
 set nominal [measure $inputs $outputs $clocks]
+
+# write_timing_model can give a clock's max_clock_tree_path as a tile's
+# clock pin without the tile's insertion: on R22's final database at SS it
+# wrote 279.0 ps, u_tile_2/clk, for a rising edge, below the min path of
+# 357.5 ps and ahead of the top's own registers, where that tile's
+# registers lie at 466.7 ps. Write the arrivals at the sinks without OCV,
+# tiles with their insertion, into every clock tree path of the view, so
+# that the view gives the earliest and the latest sink.
+proc set_view_value {text pin type table value} {
+  set start [string first "pin(\"$pin\")" $text]
+  set arc [string first "timing_type : $type;" $text $start]
+  if {$start < 0 || $arc < 0} {
+    error "views: no $type arc on $pin to write"
+  }
+  if {![regexp -indices -start $arc [format {%s\(scalar\)\s*\{\s*values\("([^"]*)"\)} $table] $text -> value_at]} {
+    error "views: no scalar $table on the $type arc of $pin to write"
+  }
+  lassign $value_at first last
+  return [string replace $text $first $last [format %.5f $value]]
+}
+
+set file [open $library]
+set text [read $file]
+close $file
+foreach clock $clocks {
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      set was [at_load [view_table $text $clock ${side}_clock_tree_path cell_$edge] 0]
+      set value [dict get $nominal $clock sinks $side $edge]
+      set text [set_view_value $text $clock ${side}_clock_tree_path cell_$edge $value]
+      puts [format "views: %s %s_clock_tree_path cell_%s %.1f ps, was %.1f" $clock $side $edge $value $was]
+    }
+  }
+}
+set file [open $library w]
+puts -nonewline $file $text
+close $file
 
 # transition at the clock pins under the interface's driver
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports $clocks]
@@ -190,49 +324,6 @@ if {$corner eq "SS"} {
   puts "views: wrote dre.v without [join [lsort $physical_only] {, }]"
 }
 
-# Return the load index and the values of one table of a pin's arc in the
-# written view.
-proc view_table {text pin type table} {
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    error "views: no pin $pin in the view"
-  }
-  set block [string range $text $start end]
-  if {[regexp -indices {\n\s*(?:pin|bus)\(} [string range $block 1 end] next]} {
-    set block [string range $block 0 [lindex $next 0]]
-  }
-  set arc [string first "timing_type : $type;" $block]
-  if {$arc < 0} {
-    error "views: no $type arc on $pin"
-  }
-  set arc [string range $block $arc end]
-  if {[regexp -indices {timing_type} [string range $arc 1 end] next]} {
-    set arc [string range $arc 0 [lindex $next 0]]
-  }
-  set pattern [format {%s\([^)]*\)\s*\{\s*(?:index_1\("([^"]*)"\);\s*)?values\("([^"]*)"\)} $table]
-  if {![regexp $pattern $arc -> index values]} {
-    error "views: no $table on the $type arc of $pin"
-  }
-  return [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
-}
-
-# Interpolate a table at a load, straight past its ends.
-proc at_load {table load} {
-  lassign $table index values
-  if {[llength $index] < 2} {
-    return [lindex $values 0]
-  }
-  set segment 0
-  while {$segment < [llength $index] - 2 && $load > [lindex $index [expr {$segment + 1}]]} {
-    incr segment
-  }
-  set x0 [lindex $index $segment]
-  set x1 [lindex $index [expr {$segment + 1}]]
-  set y0 [lindex $values $segment]
-  set y1 [lindex $values [expr {$segment + 1}]]
-  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-}
-
 set file [open $library]
 set text [read $file]
 close $file
@@ -280,7 +371,7 @@ foreach {port clock} $outputs {
 }
 lappend lines ""
 
-lappend lines "Clocks (ps): the view's clock tree paths against the earliest and latest clock sink, and the registers' mean"
+lappend lines "Clocks (ps): the view's clock tree paths of a rising edge, written from the sinks' arrivals without OCV, against report_clock_latency -include_internal_latency, and the registers' mean"
 lappend lines [format "%-8s %-5s %8s %8s %8s" clock side view OCV "no OCV"]
 foreach clock $clocks {
   foreach side {min max} position {0 1} {
