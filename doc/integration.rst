@@ -11,17 +11,20 @@ you need before placing it. The ports, formats and protocols are defined in
 the Hureaulite-DRE interface and the design in the Hureaulite-DRE
 specification.
 
-Release 1.1 adds a read-only register, ``BLOCKS`` at address 0x6, which
-counts the blocks delivered on ``out_*`` (the Hureaulite-DRE interface,
-sections Register map and Delivered blocks). It is built as a functional
-ECO on the layout of release 1.0.1: the block's outline, pins, pin order
-and every placed cell of release 1.0.1 are unchanged, 47 cells of the old
-read multiplexer are removed, and 213 cells are added in free sites. The
-tile is release 1.0.1's, unchanged.
+Release 1.2 is a new layout of the top with the tile of release 1.1. Its
+RTL holds the read-only register ``BLOCKS`` at address 0x6, which counts
+the blocks delivered on ``out_*`` (the Hureaulite-DRE interface, sections
+Register map and Delivered blocks) and which release 1.1 added as an ECO,
+and two mends of the top: the feeder takes a block's last beat while the
+block's tile is free, also after a cycle with ``in_valid`` at 0, and the
+register port raises ``cfg_ack`` only for a request that is still held.
+The tile's layout is release 1.1's, and its timing views are written
+without an output load, as the top's are. The block's outline, pins, pin
+order and macro placement are release 1.1's.
 
-Every figure names the run that produced it: R19, the ``make release`` of
-release 1.1 from a clean checkout of commit 9092304 (tag ``release-1.1``),
-which built and signed off the tile, the top and the ECO level. The
+Every figure names the run that produced it: R23, the ``make release`` of
+release 1.2 from a clean checkout of commit 1aed4f3 (tag ``release-1.2``),
+which built and signed off the tile and the top. The
 tables between the markers ``.. generated`` and ``.. end of generated``
 are written by ``flow/integration_tables.py`` from the views, the reports
 and the sign-off results of that run, and ``make integration-doc`` writes
@@ -32,15 +35,14 @@ Views
 =====
 
 ``make views`` writes the hand-off views of both levels from their final
-databases, and ``make eco-views`` those of the ECO level, which are the
-top's views of release 1.1.
+databases.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 40 44
 
    * - View
-     - Top, in ``build/eco/dre/views``
+     - Top, in ``build/dre/views``
      - Tile
    * - Layout
      - ``dre.gds``
@@ -93,9 +95,9 @@ design within the last column.
 ======  ==========  =========  ===========================  =============================  ========================  ===
 Corner  Setup (ps)  Hold (ps)  Latest clock to output (ps)  Earliest clock to output (ps)  Without OCV, within (ps)  Run
 ======  ==========  =========  ===========================  =============================  ========================  ===
-SS      29.6        28.5       33.0                         55.7                           1.8                       R19
-TT      22.0        21.4       24.3                         40.5                           1.3                       R19
-FF      18.0        17.3       19.4                         31.5                           1.0                       R19
+SS      28.4        27.9       32.6                         54.7                           1.3                       R23
+TT      21.3        20.8       24.1                         39.3                           1.0                       R23
+FF      17.4        16.8       19.3                         30.6                           0.8                       R23
 ======  ==========  =========  ===========================  =============================  ========================  ===
 
 .. end of generated views
@@ -169,7 +171,7 @@ and the south tile. The western SRAM of a pair is mirrored (MY) so that
 both pin sides face the channel between them. The feeder sits at the west
 end of the spine beside the input pins, the collector at the east end
 beside the output pins, and the register port in the north-west corner.
-Positions are from the R18 database; the ECO moved no macro or cell.
+Positions are from R23's final database.
 
 .. generated macros
 
@@ -351,10 +353,10 @@ each level is judged against its share of 0.5% or 2.5%.
 =============  ====  ===========  =====  =============  =====  =======  ===
 Level          Rail  Static drop  mV     Worst at (um)  Share  Verdict  Run
 =============  ====  ===========  =====  =============  =====  =======  ===
-tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R19
-tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R19
-top, estimate  VDD   1.62%        11.30  279.3, 197.2   2.5%   met      R19
-top, estimate  VSS   1.44%        10.10  356.6, 144.7   2.5%   met      R19
+tile           VDD   0.34%        2.35   63.4, 57.5     0.5%   met      R23
+tile           VSS   0.35%        2.45   91.5, 29.2     0.5%   met      R23
+top, estimate  VDD   1.67%        11.70  356.6, 149.8   2.5%   met      R23
+top, estimate  VSS   1.54%        10.80  356.7, 136.1   2.5%   met      R23
 =============  ====  ===========  =====  =============  =====  =======  ===
 
 .. end of generated drop
@@ -369,8 +371,8 @@ estimate, so it is an estimate too.
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 Level          Corner  Total (mW)  Clock (mW)  Leakage (mW)  Tiles and SRAMs (mW)  Workload (us)  Run
 =============  ======  ==========  ==========  ============  ====================  =============  ===
-tile           TT      9.2         2.99        0.05          none                  15.9           R19
-top, estimate  TT      195.0       9.53        2.10          178.1                 16.0           R19
+tile           TT      9.2         2.99        0.05          none                  16.0           R23
+top, estimate  TT      194.7       9.39        2.10          178.0                 16.0           R23
 =============  ======  ==========  ==========  ============  ====================  =============  ===
 
 .. end of generated power
@@ -384,20 +386,20 @@ centre of the block's H-tree, and ``cfg_clk`` on the north edge at the
 register port. The two clocks are asynchronous. The tree of
 ``clk`` drives the top's registers, the sixteen SRAMs and the eight tiles'
 clock pins, and each tile adds its own tree. The tree of ``cfg_clk`` drives
-only the register port's 40 registers.
+only the register port's 41 registers.
 
 .. generated clocks
 
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 Level  Clock        Corner  Registers  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)  Run
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
-tile   ``clk``      SS      4390       180.1          193.4      206.7        26.6       R19
-tile   ``clk``      TT      4390       131.3          140.1      148.6        17.2       R19
-tile   ``clk``      FF      4390       104.8          111.0      117.8        13.0       R19
-top    ``clk``      SS      6544       408.1          444.0      471.4        63.3       R19
-top    ``clk``      FF      6544       251.4          273.7      292.8        41.4       R19
-top    ``cfg_clk``  SS      40         50.2           50.5       50.9         0.7        R19
-top    ``cfg_clk``  FF      40         29.5           29.8       30.3         0.8        R19
+tile   ``clk``      SS      4390       180.1          193.4      206.7        26.6       R23
+tile   ``clk``      TT      4390       131.3          140.1      148.6        17.2       R23
+tile   ``clk``      FF      4390       104.8          111.0      117.8        13.0       R23
+top    ``clk``      SS      6544       417.3          441.0      463.7        46.4       R23
+top    ``clk``      FF      6544       259.3          271.6      289.6        30.2       R23
+top    ``cfg_clk``  SS      41         49.8           50.4       50.9         1.1        R23
+top    ``cfg_clk``  FF      41         28.9           29.6       30.1         1.2        R23
 =====  ===========  ======  =========  =============  =========  ===========  =========  ===
 
 .. end of generated clocks
@@ -405,8 +407,8 @@ top    ``cfg_clk``  FF      40         29.5           29.8       30.3         0.
 The arrivals are from the clock port with the sign-off's driving cell,
 ``BUFx4_ASAP7_75t_R``, in front of it. At the top the table counts the
 top's own registers. The tiles' registers, at their clock pin plus the
-tile's insertion, lie 0.8 ps after the top's mean at SS and 0.3 ps at FF
-(R18, own clock report). The
+tile's insertion, lie 4.9 ps after the top's mean at SS and 3.0 ps at FF
+(R23, own clock report). The
 sign-off limits a register clock pin's slew to 60 ps at TT.
 
 .. generated clock slews
@@ -414,8 +416,8 @@ sign-off limits a register clock pin's slew to 60 ps at TT.
 =====  ====================================  ==========  =========  ===
 Level  Worst register clock slew at TT (ps)  Limit (ps)  Pins over  Run
 =====  ====================================  ==========  =========  ===
-tile   23.013                                60          0 of 4390  R19
-top    27.88                                 60          0 of 6584  R19
+tile   23.013                                60          0 of 4390  R23
+top    29.559                                60          0 of 6585  R23
 =====  ====================================  ==========  =========  ===
 
 .. end of generated clock slews
@@ -431,12 +433,12 @@ insertion to balance your neighbouring registers against.
 ===========  ======  ====================  ==========================  =================================  ===
 Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers' mean from the pin (ps)  Run
 ===========  ======  ====================  ==========================  =================================  ===
-``clk``      SS      2.59                  19.6                        433.8                              R19
-``clk``      TT      2.77                  12.9                        328.5                              R19
-``clk``      FF      3.05                  9.7                         269.0                              R19
-``cfg_clk``  SS      3.13                  21.2                        39.0                               R19
-``cfg_clk``  TT      3.31                  14.2                        29.8                               R19
-``cfg_clk``  FF      3.58                  10.6                        24.7                               R19
+``clk``      SS      2.59                  19.6                        430.8                              R23
+``clk``      TT      2.77                  12.9                        326.1                              R23
+``clk``      FF      3.05                  9.7                         267.0                              R23
+``cfg_clk``  SS      3.15                  21.3                        38.8                               R23
+``cfg_clk``  TT      3.33                  14.2                        29.5                               R23
+``cfg_clk``  FF      3.61                  10.6                        24.4                               R23
 ===========  ======  ====================  ==========================  =================================  ===
 
 .. end of generated clock pins
@@ -444,7 +446,7 @@ Clock        Corner  Pin capacitance (fF)  Transition with BUFx4 (ps)  Registers
 The block's constraints carry 28 ps of setup and 8 ps of hold uncertainty
 on both clocks, in both modes. The jitter of your clock at the pin and any
 skew between your tree and the block's insertion must be taken within
-these. In R18 the block has 5.9 ps of setup margin left at SS beyond them.
+these. In R23 the block has 14.6 ps of setup margin left at SS beyond them.
 
 Port budgets
 ============
@@ -589,17 +591,14 @@ The top has 17 chains:
    * - k = 0 to 15, on ``clk``
      - ``scan_in[k]``, chain 2(k mod 2) of tile k/2, chain 2(k mod 2) + 1 of the same tile, the top's own ``clk``
        registers under that tile's column stitched by location, ``scan_out[k]``
-     - 2,602 to 2,618
+     - 2,603 to 2,605
    * - 16, on ``cfg_clk``
-     - ``scan_in[16]``, the 40 ``cfg_clk`` registers, ``scan_out[16]``
-     - 40
+     - ``scan_in[16]``, the 41 ``cfg_clk`` registers, ``scan_out[16]``
+     - 41
 
 A tile chain holds 1,096 to 1,098 flops, and each top chain also takes
-about a sixteenth of the top's 6,527 ``clk`` registers of release 1.0.1,
-407 or 408. The ECO adds 17: the 16 count registers of ``BLOCKS`` to chain
-9, beside the spine register that they stand next to, and the transfer
-register to chain 15, beside the collector's ``out_last``. Chains 0 to 15
-hold 2,602 to 2,618 flops (chain 9 the most). All 17 chains shift on the
-ECO level's final netlist (R18). No chain mixes the two clocks, and none ends on a
+a sixteenth of the top's 6,544 ``clk`` registers, 409, so that chains 0
+to 15 hold 2,603 to 2,605 flops. All 17 chains shift on the top's final
+netlist (R23). No chain mixes the two clocks, and none ends on a
 synchronizer's first stage. In functional operation you must hold
 ``scan_en`` at 0.
