@@ -87,6 +87,12 @@ R22    ``dre``       ddc653e     R21's build, ECO     +14.6   0       +3.9 FF   
                                   again, branch                                                  194.70 mW; route stage and
                                   register moved,                                                before are R21's
                                   SIGNOFF PASS
+R23    ``dre_tile``  1aed4f3     release 1.2, make    +17.7   0       +8.4 FF   0         0      20,821 cells, byte-identical
+                                  release, SIGNOFF                                               to R21
+                                  PASS
+R23    ``dre``       1aed4f3     release 1.2, make    +14.6   0       +3.9 FF   0         0      22,029 own cells, every
+                                  release, SIGNOFF                                               stage byte-identical to R22
+                                  PASS
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -145,6 +151,10 @@ Records:
   from a clean checkout (R21), its one miss (a register on a clock
   branch), the failed views check, and the ECO stage's mend run on R21's
   build (R22).
+- ``r23-release-1.2.rst``: release 1.2, ``make release`` from a clean
+  checkout of 1aed4f3, both levels byte-identical to R21's tile and R22's
+  top, and the top's views with their clock tree paths from the sinks'
+  arrivals.
 
 RTL freeze
 ==========
@@ -159,7 +169,7 @@ report found the tiles' scan inputs tied to 0 in the RTL and stitched in
 the layout. Functional behaviour with ``scan_en`` at 0 is unchanged, and
 the tiles' RTL is untouched.
 
-After release 1.1 the top's RTL changes again, for the next layout, and
+After release 1.1 the top's RTL changes again, for release 1.2, and
 the tiles' RTL stays untouched:
 
 - ``BLOCKS`` moves from release 1.1's ECO patch into ``rtl/``

@@ -9,7 +9,7 @@ sixteen 256 x 128 SRAM banks, with the feeder, the output collector and a
 request/acknowledge register port at the top level (`dre`). It is built in
 ASAP7 for 941 ps (1.0625 GHz) at the SS corner.
 
-![Top level after routing (run R16)](runs/pictures/r16-top-route.png)
+![Top level of release 1.2 after routing (run R21; R23 built the same layout)](runs/pictures/r21-top-route.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -122,129 +122,106 @@ The ECO's scripts and patches (`eco/blocks/`, `flow/eco/`, `flow/eco.mk`,
 `signoff/dre_blocks.toml`, `tests/eco_patch.sh` and the cases in
 `tests/cases/eco_patch` and `tests/cases/eco_frozen_except`) stay in the
 tree for release 1.1. They run at commit 9092304 (tag `release-1.1`),
-where `make`, `make test` and `make release` use them; from the next
-layout on, `make` and CI no longer do.
+where `make`, `make test` and `make release` use them; from release 1.2
+on, `make` and CI no longer do.
 
-## Next layout (built, not released)
+## Release 1.2
 
-Since release 1.1 the RTL and constraints hold these changes, which need a
-new layout of the top:
+Release 1.2 is commit 1aed4f3 (tag `release-1.2`), a new layout of the
+top with the tile's layout of release 1.1. Against release 1.1 it holds
+these changes:
 
 - `BLOCKS` is part of the RTL (`rtl/dre_block_count.sv`), and its bench
-  test (`+test=blocks`) part of the testbench.
+  test (`+test=blocks`) part of the testbench, where release 1.1 added
+  it as an ECO.
 - The feeder takes a block's last beat while the block's tile is free,
-  also after a cycle with `in_valid` at 0 (`rtl/dre_feeder.sv`). Before,
-  such a beat waited until the next tile in rotation was free, which needs
-  the output to move, so a sender that finished a block before letting the
-  output resume could deadlock. The stall run sends blocks with that gap
-  before every last beat, and every run checks that a beat of the block
-  being loaded waits at most one cycle.
+  also after a cycle with `in_valid` at 0 (`rtl/dre_feeder.sv`). In
+  release 1.1 such a beat waited until the next tile in rotation was
+  free, which needs the output to move, so a sender that finished a block
+  before letting the output resume could deadlock. The stall run sends
+  blocks with that gap before every last beat, and every run checks that
+  a beat of the block being loaded waits at most one cycle.
 - The register port raises `cfg_ack` only while the request that started
-  the crossing is still held (`rtl/dre_cfg_port.sv`). Before, a request
-  dropped in the two `cfg_clk` edges before `cfg_rst_n` took effect passed
-  its acknowledge to the next request, whose write was then lost. The
-  reset run sweeps that case over 40 phases and orders, and every run
-  checks that `cfg_ack` rises only for a request held through the round
-  trip. The port has one more `cfg_clk` register, 41 on chain 16.
+  the crossing is still held (`rtl/dre_cfg_port.sv`). In release 1.1 a
+  request dropped in the two `cfg_clk` edges before `cfg_rst_n` took
+  effect passed its acknowledge to the next request, whose write was then
+  lost. The reset run sweeps that case over 40 phases and orders, and
+  every run checks that `cfg_ack` rises only for a request held through
+  the round trip. The port has one more `cfg_clk` register, 41 on chain
+  16.
 - The tile's timing views (`sdc/dre_tile_views.sdc`) set no output load,
   as the top's do. With 5 fF on every output, each clock-to-output entry
   of the tile's Liberty was slower than the real load makes it, and the
   top added its own wires again, so paths from tile outputs were timed
-  late at the top: pessimistic for setup and optimistic for hold. The
-  tile's layout does not change.
-
-The flow gained one step for it: the top's ECO stage moves a register
-whose clock pin hangs on a branch of a clock tree (a net that also drives
-the tree's buffers) to the nearest leaf buffer on that branch
-(`flow/top/eco.tcl`, commit ddc653e).
+  late at the top: pessimistic for setup and optimistic for hold.
+- The top's ECO stage moves a register whose clock pin hangs on a branch
+  of a clock tree (a net that also drives the tree's buffers) to the
+  nearest leaf buffer on that branch (`flow/top/eco.tcl`).
+- The top's views give each clock's earliest and latest sink in their
+  clock tree paths, the tiles' registers with the tile's insertion
+  (`flow/top/views.tcl`); `write_timing_model` alone gave the latest
+  rising edge at SS as a tile's clock pin without it.
 
 R21 ([runs/r21-next-layout-signoff.rst](runs/r21-next-layout-signoff.rst))
-ran `make signoff` in a clean checkout of commit b758024, before that
-step:
-
-- `dre_tile`: SIGNOFF PASS (27 checks), setup +17.7 ps at SS, hold
-  +8.4 ps at FF; the tile's layout is byte-identical to release 1.1's.
-- `dre`: SIGNOFF FAIL on one check, `clocks`: the clock pin of
-  `u_bank_15.sram_addr[7]`, which the tree builder left on a branch net
-  50 um from its driver, has 68.4 ps of slew at TT against 60. Every other
-  check passed (28): setup +14.3 ps at SS, hold +3.7 ps at FF, drop
-  1.67% on VDD and 1.54% on VSS, 194.70 mW.
-- Own checks: scan shift on all 17 chains, four-state reset, layout,
-  timing and flat timing reports passed (flat timing: setup +14.3 ps at
-  SS; hold at FF +4.5 ps on the top, +12.1 ps inside the tiles, +21.9 ps
-  from tile outputs to the top); the top registers' clock spread is
-  54.5 ps at SS (aim 60, met); three SRAMs' lead lies outside
-  60 +/- 15 ps. The views check failed on the clock row at SS, where
-  `report_clock_latency` names a tile's clock pin without its insertion
-  as the latest sink; the record explains it.
-
-R22 (same record) ran the ECO and final stages again at commit ddc653e
-on a copy of R21's build, so that the register moved to a leaf, and
-`signoff run --record` at `dre` on that layout ended in SIGNOFF PASS (29
-checks): setup +14.6 ps at SS, hold +3.9 ps at FF, drop 1.67% on VDD and
-1.54% on VSS, 194.70 mW; the top registers' clock spread is 46.4 ps at SS
-(flow's final report). The views check fails there as in R21.
-
-So the layout that `make` builds at this commit has passed `signoff run`
-at both levels (the tile in R21, the top in R22), but not yet in one
-`make signoff` from a clean checkout, and the scan shift, four-state reset
-and own reports were not run on R22's top. It is not released: release
-1.1 is the released layout, and the hand-off views and integration notes
-below are release 1.1's. R20
+ran `make signoff` in a clean checkout of commit b758024, before the ECO
+stage's register move: the tile passed (27 checks, byte-identical to
+release 1.1's layout) and the top failed one check, a register's clock
+slew at TT (68.4 ps against 60) where the tree builder had left it on a
+branch net. R22 (same record) ran the ECO and final stages again at
+commit ddc653e on a copy of R21's build, and `signoff run --record` at
+`dre` passed (29 checks); `runs/signoff.csv` holds R21's tile figures and
+R22's top figures. R20
 ([runs/r20-next-layout-trial.rst](runs/r20-next-layout-trial.rst)) was a
 trial of the new top beside R19, which moved the block counter's transfer
 flop beside `out_ready` (`flow/top/place.tcl`).
 
+R23 ([runs/r23-release-1.2.rst](runs/r23-release-1.2.rst)) cloned commit
+1aed4f3 into a folder of its own with an empty `build/` and ran `make
+release` once, end to end, in 3 h 44 min: the tile and the top built one
+after the other, each judged with `signoff run --release` and the own
+checks as soon as it was built. Every one of its 13 steps passed.
+
+- `dre_tile`: SIGNOFF PASS (28 checks; record 16 of 16 within 2%).
+- `dre`: SIGNOFF PASS (30 checks; record 17 of 17 within 2%).
+
+The tile equals R21's build, and so release 1.1's layout, at every stage;
+the top equals R22's at every stage from synthesis to GDS.
+
 ## Targets and results
 
-The figures come from R16 at commit 4298439 (release 1.0.1), from `signoff
-run` unless the row says otherwise. That layout's RTL was frozen at commit
-69d5690, with one change since (the tiles' scan chains in `rtl/dre.sv`,
-commit 1f1ffdc). The RTL at this commit differs from it; its layout (R21
-and R22, see Next layout) is built and judged but not released.
+The figures come from R23 at commit 1aed4f3 (release 1.2), from `signoff
+run --release` unless the row says otherwise. The tile's RTL is frozen at
+commit 69d5690; the top's RTL has changed since, as the RTL freeze section
+of [runs/README.rst](runs/README.rst) lists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +17.7 ps; top +5.4 ps | R16 |
-| Hold at FF | met | tile +8.4 ps (shift mode, the worst); top +4.1 ps | R16 |
-| Tile clock tree | 200 ps insertion, 30 ps skew | 193.4 ps mean, 26.6 ps skew at SS | R16, own clock report |
-| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | tile registers 0.9 ps after the top registers' mean at SS; top registers spread 63.1 ps at SS (aim 60, not met); SRAMs 54.5 ps early on average, from 40.9 to 66.9 ps (aim 60 +/- 15 ps, 2 of 16 outside, not met) | R16, own clock report |
-| Clock slew at TT | at most 60 ps | tile 23.0 ps; top 27.9 ps | R16 |
-| Registers on port paths | within 5% of the period of the mean arrival | top 22.2 ps at SS (own report), passes sign-off's port skew check at both levels | R16 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 1.62% VDD, 1.44% VSS | R16 |
-| DRC, LVS | no error class beyond a stock block's | tile and top pass; LVS traced pins pass at both levels | R16 |
-| Outline | tile at most 5,850 um2, top at most 106,000 um2 | 5,784.6 um2; 104,934 um2 | R16 |
-| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R16 |
-| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R16 |
-| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R16 |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 85.0%; top 100% and 100% | R16 |
-| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 61.8% final; 93.15 x 62.10 um | R01, R16 |
-| Power on the bench's workload | reported | tile 9.18 mW at TT; top 194.95 mW (the SRAM's power is its Liberty's, an estimate) | R16 |
-| SLVT share | at most 28% | tile 1.3%; top 0.5%; whole design 1.2% | R16, own Vt report |
-| Placed cells | about 204,000 | 187,915 (8 x 20,821 tile cells and 21,347 top cells) | R16 |
-| Register-file read slack | reported per corner | +342.0 ps SS, +508.5 ps TT, +605.6 ps FF; hold +33.9 ps FF | R16, own report |
-| Flat timing | confirms each level's own | passes: setup +5.4 ps at SS; hold at FF +4.1 ps on the worst top path it reports, +12.1 ps inside the tiles, +12.4 ps from tile outputs to the top | R16, own report |
-| Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R16 |
-| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R16 |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | tile +17.7 ps; top +14.6 ps | R23 |
+| Hold at FF | met | tile +8.4 ps (shift mode, the worst); top +3.9 ps | R23 |
+| Tile clock tree | 200 ps insertion, 30 ps skew | 193.4 ps mean, 26.6 ps skew at SS | R23, own clock report |
+| Top clock tree | tiles, SRAMs and top registers balanced, SRAMs about 60 ps early | tile registers 4.9 ps after the top registers' mean at SS; top registers spread 46.4 ps at SS (aim 60, met); SRAMs 50.5 ps early on average, from 38.7 to 62.2 ps (aim 60 +/- 15 ps, 3 of 16 outside, not met) | R23, own clock report |
+| Clock slew at TT | at most 60 ps | tile 23.0 ps; top 29.6 ps | R23 |
+| Registers on port paths | within 5% of the period of the mean arrival | top 23.3 ps at SS (own report), passes sign-off's port skew check at both levels | R23 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.35%; top 1.67% VDD, 1.54% VSS | R23 |
+| DRC, LVS | no error class beyond a stock block's | tile and top pass; LVS traced pins pass at both levels | R23 |
+| Outline | tile at most 5,850 um2, top at most 106,000 um2 | 5,784.6 um2; 104,934 um2 | R23 |
+| Tile cycles per block | at most 4,300 | 3,629 (bench, an upper bound) | `+test=workload`, R23 |
+| Output pixels per clock | at least 2.5 | 2.625 | `+test=workload`, R23 |
+| Coverage | 90% of lines and branches | tile 99.5% and 98.8%; top 99.7% and 99.3% | R23 |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% and 90.0%; top 100% and 100% | R23 |
+| Tile utilization and shape | 52% at first placement, 2:3 | 53.8% placed (R01), 61.8% final; 93.15 x 62.10 um | R01, R23 |
+| Power on the bench's workload | reported | tile 9.17 mW at TT; top 194.70 mW (the SRAM's power is its Liberty's, an estimate) | R23 |
+| SLVT share | at most 28% | tile 1.3%; top 0.4%; whole design 1.2% | R23, own Vt report |
+| Placed cells | about 204,000 | 188,597 (8 x 20,821 tile cells and 22,029 top cells) | R23 |
+| Register-file read slack | reported per corner | +342.0 ps SS, +508.5 ps TT, +605.6 ps FF; hold +33.9 ps FF | R23, own report |
+| Flat timing | confirms each level's own | passes: setup +14.6 ps at SS; hold at FF +4.0 ps on the worst top path it reports, +12.1 ps inside the tiles, +21.9 ps from tile outputs to the top | R23, own report |
+| Scan | every flop on a chain, shift through all | tile 4 chains and top 17 chains pass on the final netlists | R23 |
+| Four-state reset | no control output unknown after reset | passes on the RTL (CI) and on both final netlists | R23 |
 | Bank read | at most 5 cycles | 3 cycles on every read, checked by `tb/bank_reads.sh` (CI) | R09 |
 
-The ECO level of release 1.1 (`signoff/dre_blocks.toml`), from R18: the
-layout of R17's second run (flow at commit 8bbe91b on R16's top) judged at
-commit 52527e7, own reports at c622893.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS | 941 ps | +5.9 ps | R18 |
-| Hold at FF | met | +4.1 ps | R18 |
-| Frozen layout | ports, pins, pin order, outline and placement of release 1.0.1 | unchanged; 47 cells removed (excepted by name), 213 added, 0 moved, 0 resized, 595 nets rerouted | R18 |
-| Equivalence | the patched RTL's synthesis | 6,584 of 6,584 registers proved | R18 |
-| Static IR drop | 2.5% top | 1.62% VDD, 1.44% VSS | R18 |
-| Power on the bench's workload | reported | 194.97 mW (the SRAMs' an estimate) | R18 |
-| Coverage | 90% of lines and branches | 99.7% and 99.3% | R18 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% | R18 |
-| Scan | every flop on a chain, shift through all | 17 chains pass on the final netlist, 2,602 to 2,618 flops in chains 0 to 15 | R18 |
-| Top register clock spread | aim 60 ps at SS | 63.3 ps (not met, as in R16) | R18, own clock report |
-| Worst path through the new logic | met | setup +49.5 ps at SS, hold +24.1 ps at FF | R17 second run, ECO report |
+Release 1.1's ECO level (`signoff/dre_blocks.toml`) and its figures are
+in [runs/r18-blocks-signoff.rst](runs/r18-blocks-signoff.rst) and
+[runs/r19-release-1.1.rst](runs/r19-release-1.1.rst).
 
 ## Tools
 
@@ -305,14 +282,10 @@ eight threads pinned to CPUs 0 to 7 (`TOP_THREADS`, `TOP_CPUS`), the tile
 on `THREADS` (six by default), and the sign-off on six. Results repeat
 only at the same thread counts.
 
-On this machine's 15 cores, `make release` at commit 9092304 (release
-1.1, with the ECO level) took 5 h 35 min end to end (R19): the tile to its
-views 60 min, the top to its final database 2 h 54 min, the ECO level's
-build 58 min, and the ECO level's sign-off with its own checks
-44 min; each earlier level's sign-off ran beside the next build.
-Before the ECO level, `make release` took 4 h 34 min alone (R14): the tile
-63 min, the top 1 h 52 min, the recorded sign-off with the own checks 48
-min and the release runs 51 min.
+On this machine's 15 cores, `make release` at commit 1aed4f3 (release
+1.2) took 3 h 44 min end to end (R23): the tile to its views 50 min, the
+top to its final database 2 h 14 min, and the top's sign-off with its own
+checks beside it 40 min; the tile's sign-off ran beside the top's build.
 
 ## Hand-off views
 
@@ -326,33 +299,51 @@ integration-doc` writes from the views and the sign-off results. The
 figures that rest on the SRAM's typical-only Liberty and abstract (its
 timing, its power of 3.5 mW, its empty layout cell) are estimates.
 
-The views of release 1.0.1 are these files under `build/`:
+The views of release 1.2 are these files under `build/`:
 
 | View | Tile | Top |
 |---|---|---|
 | Layout | `build/dre_tile/handoff/dre_tile.gds` | `build/dre/views/dre.gds` (SRAMs as empty cells, the platform has no layout of them) |
 | Abstract | `build/dre_tile/views/dre_tile.lef` | `build/dre/views/dre.lef`, with pin layers, obstructions and supply pins |
-| Timing | `build/dre_tile/views/dre_tile_{ss,tt,ff}.lib`, one corner per session from `sdc/dre_tile_views.sdc` | `build/dre/views/dre_{ss,tt,ff}.lib`, one corner per session from `sdc/dre_views.sdc` |
+| Timing | `build/dre_tile/views/dre_tile_{ss,tt,ff}.lib`, one corner per session from `sdc/dre_tile_views.sdc` | `build/dre/views/dre_{ss,tt,ff}.lib`, one corner per session from `sdc/dre_views.sdc`, clock tree paths from the sinks' arrivals |
 | Netlist | `build/dre_tile/views/dre_tile.v` | `build/dre/views/dre.v` |
 | Parasitics | `build/dre_tile/handoff/dre_tile_{ss,tt,ff}.spef` | `build/dre/views/dre_{ss,tt,ff}.spef` |
 | Constraints | `build/dre_tile/handoff/dre_tile_{func,shift}.sdc` | `build/dre/views/dre_{func,shift}.sdc` |
 | Databases | `build/dre_tile/final.odb` | `build/dre/final.odb` |
 
-The top's views of release 1.1 are the ECO level's. At commit 9092304
-(tag `release-1.1`) `make eco-views` writes them into `build/eco/dre/views`
-under the same names, from `build/eco/dre/final.odb`, and `make
-eco-check-views` checks them; the databases are
-`build/eco/dre/final.{odb,def,v,spef,gds}`. Its tile is release 1.0.1's,
-and so are the tile's views, which at that commit still carry the 5 fF
-output load. The tile's pin order and the top floorplan are in
+Neither level's timing views set an output load, and neither sets a
+driving cell on a clock. The top's views of release 1.1 were the ECO
+level's, which `make eco-views` writes at commit 9092304 (tag
+`release-1.1`). The tile's pin order and the top floorplan are in
 [doc/integration.rst](doc/integration.rst).
 The kit has one set of extraction rules, so one SPEF serves every corner.
 
 ## Sign-off status
 
 A miss that the sign-off does not pass stands in `signoff/pending`, one
-row for each, with its figure and its cause. The file is empty at releases
-1.0.1 and 1.1, and at this commit: R21's one miss (a clock pin's slew)
-passed in R22. The own checks that `signoff` does not make are listed above with
-their results, and their reports in `runs/reports/` name the database they
-read.
+row for each, with its figure and its cause. The file is empty at
+releases 1.0.1, 1.1 and 1.2, and at this commit. The own checks that
+`signoff` does not make are listed above with their results, and their
+reports in `runs/reports/` name the database they read.
+
+Weaknesses that no check fails on, found by reasoning or by a probe:
+
+- Feeder: while the last beat of a block is awaited and not offered, and
+  the next tile in rotation is busy, `in_ready` alternates between 1 and
+  0 from cycle to cycle, since a beat taken at an edge where `in_ready`
+  was 1 could end the block. The protocol allows it, and a last beat
+  offered then waits at most one cycle, which every bench run checks.
+- Testbench: the random runs do not reach the feeder's last-beat case
+  with a gap before the beat and the output stalled; only the stall run
+  does.
+- Register port: a request counts as dropped only when a `cfg_clk` edge
+  samples `cfg_req` at 0. A sender synchronous to `cfg_clk`, as the
+  interface's timing assumes, always gives such an edge.
+- Register port: the hold registers (address, write flag, write data)
+  load on every `cfg_clk` edge while the `cfg_clk` side is in reset with
+  `cfg_req` held, since their load is not gated by the reset. No test
+  shows whether the `clk` side can sample them then for a crossing that
+  the reset abandoned.
+- Three SRAMs lead their registers by less than the plan's 60 +/- 15 ps
+  at SS (R23: `u_sram_12` 43.6 ps, `u_sram_13` 43.5 ps, `u_sram_15`
+  38.7 ps). The sign-off's hold and setup checks pass on them.
