@@ -93,6 +93,11 @@ R23    ``dre_tile``  1aed4f3     release 1.2, make    +17.7   0       +8.4 FF   
 R23    ``dre``       1aed4f3     release 1.2, make    +14.6   0       +3.9 FF   0         0      22,029 own cells, every
                                   release, SIGNOFF                                               stage byte-identical to R22
                                   PASS
+R24    ECO level     9092304     R19's layout, the    +5.9    0       +4.1 FF   0         0      R19's layout; every timing
+                                  tile's views                                                   figure equal to R19's
+                                  without load,
+                                  SIGNOFF PASS
+                                  (``dre_blocks``)
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -155,6 +160,8 @@ Records:
   checkout of 1aed4f3, both levels byte-identical to R21's tile and R22's
   top, and the top's views with their clock tree paths from the sinks'
   arrivals.
+- ``r24-blocks-new-views.rst``: release 1.1's ECO level judged again on
+  the tile's views without an output load, with the same slacks.
 
 RTL freeze
 ==========

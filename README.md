@@ -118,6 +118,11 @@ The tile and the top's final netlist, DEF, SPEF and GDS are
 byte-identical to release 1.0.1's (R16), and the ECO level's figures equal
 R18's.
 
+R24 ([runs/r24-blocks-new-views.rst](runs/r24-blocks-new-views.rst))
+judged the ECO level again, on R19's build, with the tile's timing views
+written without an output load as release 1.2 writes them: SIGNOFF PASS
+(31 checks), with every timing figure equal to R19's.
+
 The ECO's scripts and patches (`eco/blocks/`, `flow/eco/`, `flow/eco.mk`,
 `signoff/dre_blocks.toml`, `tests/eco_patch.sh` and the cases in
 `tests/cases/eco_patch` and `tests/cases/eco_frozen_except`) stay in the
