@@ -594,7 +594,7 @@ If ``cfg_rst_n`` asserts while a request is in flight, ``cfg_ack`` falls (or doe
 Reset in mid-traffic
 --------------------
 
-``rst_n`` takes effect through its synchronizer and the reset pipeline. Beats transferred on ``in_*`` or ``out_*`` at the first five rising ``clk`` edges after ``rst_n`` falls are normal transfers, and one may still be transferred at the sixth when the synchronizer takes ``rst_n`` one edge late. From the seventh edge until the ``clk`` domain has left reset, ``in_ready`` and ``out_valid`` are 0. Every block in flight is lost, and no further beat of those blocks appears. The feeder starts again at word 0 of tile 0, and the settings, ``ERRORS`` and ``BLOCKS`` have their reset values. ``cfg_rst_n`` alone does not disturb the pixel streams, the settings or ``BLOCKS``.
+``rst_n`` takes effect through its synchronizer and the reset pipeline. Beats transferred on ``in_*`` or ``out_*`` at the first five rising ``clk`` edges after ``rst_n`` falls are normal transfers, and one may still be transferred at the sixth when the synchronizer takes ``rst_n`` one edge late. From the seventh edge until the ``clk`` domain has left reset, ``in_ready`` and ``out_valid`` are 0. Every block in flight is lost, and no further beat of those blocks appears. A block accepted after the reset leaves whole, with ``out_first`` on its first beat and ``out_last`` on its last, also from a tile whose output the reset cut in the middle of a block. The feeder starts again at word 0 of tile 0, and the settings, ``ERRORS`` and ``BLOCKS`` have their reset values. ``cfg_rst_n`` alone does not disturb the pixel streams, the settings or ``BLOCKS``.
 
 First access after a reset
 --------------------------

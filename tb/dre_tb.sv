@@ -40,6 +40,9 @@ module dre_tb;
   // bench limits
   localparam int CFG_TIMEOUT_CYCLES = 400;
   localparam int WATCHDOG_CYCLES = 250000;
+  // rst_n falls once a tile's block has sent this many beats at the ports
+  localparam int OUTPUT_RESET_BEAT = 100;
+  localparam int OUTPUT_RESET_TIMEOUT = 30000;
 
   // While the feeder loads a block its tile is free, and every beat after the block's first
   // is taken within this many clk cycles of being offered. Only a last beat offered after a
@@ -1496,6 +1499,49 @@ module dre_tb;
     $display("blocks: %0d blocks accepted and counted after rst_n", board.blocks_completed - board.completed_at_release);
   endtask
 
+  // rst_n while a tile is part way through the beats of a block. The tile's
+  // beat count must start again at the reset: its next block has to begin
+  // with out_first and end with out_last, which the scoreboard checks on
+  // every beat.
+  task automatic reset_during_output();
+    int tile;
+    int beat;
+    int waited;
+    int checked_before;
+    tile = -1;
+    beat = 0;
+    ready_mode = READY_HIGH;
+    send_blocks(TILES, 0);
+    waited = 0;
+    while (tile < 0 && waited < OUTPUT_RESET_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+      for (int t = 0; t < TILES; t++) begin
+        if (tile < 0 && board.expected_queue[t].size() != 0 &&
+            board.expected_queue[t][0].next_beat >= OUTPUT_RESET_BEAT) begin
+          tile = t;
+          beat = board.expected_queue[t][0].next_beat;
+        end
+      end
+    end
+    if (tile < 0) begin
+      fail($sformatf("reset: no tile sent beat %0d of a block within %0d cycles", OUTPUT_RESET_BEAT, OUTPUT_RESET_TIMEOUT));
+      return;
+    end
+    $display("reset: rst_n after beat %0d of %0d of a block on tile %0d", beat, OUT_BEATS_PER_BLOCK, tile);
+    core_reset_pulse(100 * period_ns);
+    // after the reset the feeder fills tiles 0, 1, ... in turn
+    checked_before = board.tile_blocks_checked[tile];
+    send_blocks(tile + 1, 0);
+    wait_drained(30000);
+    if (board.tile_blocks_checked[tile] == checked_before) begin
+      fail($sformatf("reset: no block of tile %0d was checked after the rst_n during its output", tile));
+    end else begin
+      $display("reset: blocks of tile %0d checked whole after the rst_n during its output: %0d",
+        tile, board.tile_blocks_checked[tile] - checked_before);
+    end
+  endtask
+
   // each reset alone in mid-traffic
   task automatic test_reset();
     logic [15:0] data;
@@ -1602,6 +1648,9 @@ module dre_tb;
 
     // cfg_rst_n over a read that the requester drops
     abandoned_read_sweep();
+
+    // rst_n in the middle of a block's output
+    reset_during_output();
     $display("reset: %0d blocks checked", board.blocks_checked);
   endtask
 

@@ -98,6 +98,7 @@ package dre_tb_board;
     expected_block expected_queue [TILES][$];
     longint beats_checked;
     int blocks_checked;
+    int tile_blocks_checked [TILES];
     int blocks_model;
     int tile_cycles_max;
     int window_start_block;
@@ -138,6 +139,9 @@ package dre_tb_board;
       pending_disturbed = 1'b0;
       beats_checked = 0;
       blocks_checked = 0;
+      foreach (tile_blocks_checked[tile]) begin
+        tile_blocks_checked[tile] = 0;
+      end
       blocks_model = 0;
       tile_cycles_max = 0;
       window_start_block = -1;
@@ -403,6 +407,7 @@ package dre_tb_board;
         end
         void'(expected_queue[tile].pop_front());
         blocks_checked++;
+        tile_blocks_checked[tile]++;
         blocks_model = (blocks_model + 1) % 65536;
         if (int'(cycle - block.last_in_cycle) > tile_cycles_max) begin
           tile_cycles_max = int'(cycle - block.last_in_cycle);

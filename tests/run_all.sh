@@ -57,6 +57,10 @@ check count_bench tests/count_bench.sh
 # bank read latency in every tile, which must also catch a late capture
 check bank_reads env THREADS="$threads" tb/bank_reads.sh
 
+# the top bench on damaged copies of the RTL, where the run named for each
+# damage passes on the RTL and fails on the copy; two builds side by side
+check bench_damage env THREADS="$(((threads + 1) / 2))" tests/bench_damage.sh
+
 # tile flow through global placement, with its own checks
 check flow_tile make ci-tile THREADS="$threads"
 

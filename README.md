@@ -248,7 +248,7 @@ through global placement with its constraint and supply checks, the
 floorplan and scan check of `tests/check_floorplan.tcl` (also on three
 damaged databases, where it must fail), the scan shift and four-state reset
 simulations (each also on a bad input, where it must fail), and `signoff
-run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also on a late capture, where it must fail). It also runs the block counter's own bench (`tests/count_bench.sh`): 160,000 cycles without a reset, most of them last-beat transfers, so the count wraps from 0xFFFF to 0, with `BLOCKS` checked on every cycle, and the same bench on a counter that saturates, where it must fail. It ends with the line `N passed, N failed`.
+run --early` at both levels, and the bank read check of `tb/bank_reads.sh` (also on a late capture, where it must fail). It also runs the block counter's own bench (`tests/count_bench.sh`): 160,000 cycles without a reset, most of them last-beat transfers, so the count wraps from 0xFFFF to 0, with `BLOCKS` checked on every cycle, and the same bench on a counter that saturates, where it must fail. `tests/bench_damage.sh` builds the top bench on the RTL and on copies of it with one line damaged, and runs the bench run named for each damage on both: it must pass on the RTL and fail on the copy with the message named. Its one damage removes the reset of the output beat count in `rtl/dre_out_pack.sv`; the reset run (`+test=reset`) then fails with `out_first is 0` on the first beat of the next block of the tile whose output `rst_n` cut after beat 100 of 336. It ends with the line `N passed, N failed`.
 
     make signoff
 
