@@ -81,7 +81,7 @@ views: $(VIEWS_TOP_OUT)/dre.lef $(VIEWS_TOP_OUT)/dre.gds $(VIEWS_TILE_OUT)/dre_t
 # the run and the commit that the notes name; by default the commit checked
 # out, which built the databases when make signoff or make release ran in a
 # clean checkout
-INTEGRATION_RUN ?= R25
+INTEGRATION_RUN ?= R26
 INTEGRATION_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 INTEGRATION_TOP_RUN ?= $(INTEGRATION_RUN)
 INTEGRATION_TOP_COMMIT ?= $(INTEGRATION_COMMIT)

@@ -98,6 +98,14 @@ R24    ECO level     9092304     R19's layout, the    +5.9    0       +4.1 FF   
                                   without load,
                                   SIGNOFF PASS
                                   (``dre_blocks``)
+R25    ``dre_tile``  142b7b2     bench with rst_n     +17.7   0       +8.4 FF   0         0      20,821 cells; synthesis and
+                                  during an output,                                              GDS equal to R23's
+                                  make signoff,
+                                  SIGNOFF PASS
+R25    ``dre``       142b7b2     stopped in detailed  not     not     not run   0         not    synthesis equal to R23's;
+                                  routing; gatesim     run     run                        run    gatesim on the synthesized
+                                  on the synthesized                                             netlist passed
+                                  netlist only
 =====  ============  ==========  ===================  ======  ======  ========  ========  =====  ===========================
 
 Records:
@@ -162,6 +170,10 @@ Records:
   arrivals.
 - ``r24-blocks-new-views.rst``: release 1.1's ECO level judged again on
   the tile's views without an output load, with the same slacks.
+- ``r25-reset-during-output.rst``: the reset run with ``rst_n`` during a
+  tile's output and the check that fails on an output beat count without
+  reset; the tile signed off again, the top's gate-level runs on its
+  synthesized netlist, and the top not built to its final database.
 
 RTL freeze
 ==========

@@ -327,7 +327,13 @@ The kit has one set of extraction rules, so one SPEF serves every corner.
 
 A miss that the sign-off does not pass stands in `signoff/pending`, one
 row for each, with its figure and its cause. The file is empty at
-releases 1.0.1, 1.1 and 1.2, and at this commit. The own checks that
+releases 1.0.1, 1.1 and 1.2, and at this commit. After release 1.2 the
+bench's reset run also asserts `rst_n` while a tile is part way through a
+block's output (R25, [runs/r25-reset-during-output.rst](runs/r25-reset-during-output.rst)):
+the tile passed its sign-off again with it, and the top's gate-level runs
+passed on its synthesized netlist. The top's sign-off, whose gate-level
+runs on the final netlist include the longer reset run, has not been run
+since; its layout, constraints and flow are release 1.2's. The own checks that
 `signoff` does not make are listed above with their results, and their
 reports in `runs/reports/` name the database they read.
 
